@@ -1,0 +1,183 @@
+=============
+Design review
+=============
+
+The plan was reviewed before any design work, from the requirements and the
+plan alone. Concrete cases were worked through its stages and budgets, and only
+faults that could be shown with a failing case were reported. Each fault below is fixed in
+the specification, and none of the fixes eases a requirement. Bench runs are
+named by their plusargs, and run records are kept in runs/.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - With B = 2, X (SA 7) starts at t, Y (SA 9) at t + 2 and Z (SA 7) at
+       t + 4. Z reads before X's write lands and needs X's bypass entry in its
+       C2 at t + 6. If the entry is freed at t + 6, Z commits on the stale
+       window and drops X's bit, so a replay of X passes later. Holding the
+       entry longer under a start-time admission test runs three commits in
+       ten cycles.
+     - high
+     - Entry taken in turn at start, loaded at C3, valid through the C2 of the
+       last commit whose read precedes the write. C2 takes the newest valid
+       entry of its SA. Admission judged for C3. B entries carry one commit
+       every two cycles for B of 2 or more.
+     - test=commit_patterns (x,y,x, x,x,x and x,y,x,y at full rate, each with
+       a replay), test=same_sa (cycles_per_commit), the pipeline model
+   * - R2
+     - The pending mask defined as the waiting entries. A (SA 5, seq 100) gets
+       its ICV pass while an older head still waits, leaves the mask, and a
+       replay of seq 100 passes pre-check and gets cipher work.
+     - medium
+     - Pending flag per entry, set at a pass in P3 and cleared only by the
+       entry's own commit in Cw (or by an SA init that flushes it).
+     - test=commit_patterns (replay of a packet whose result is back but
+       which has not committed is DUPLICATE and not dispatched)
+   * - R3
+     - Shift by delta modulo 512. Top 1000 with 990 seen, then ESN 1512
+       commits. The shift is 0 and bit 10 now claims 1502, so the real 1502 is
+       dropped. A delta of 600 shifts by 88.
+     - medium
+     - Delta of 512 or more clears the image (flag from delta[63:9] in C2,
+       applied in C3). Delta of zero or less shifts nothing.
+     - test=window (advances of 511, 512, 513, 600 and 2^31 and in-window
+       commits, each followed by the edge packets of the new window)
+   * - R4
+     - SA init written into a spare write slot. A commit of the same SA that
+       started earlier writes its older window over the init, and later
+       commits take its bypass entry. The re-keyed SA then drops every packet.
+       At full rate there is no spare slot and the init starves.
+     - high
+     - SA init as a pseudo-commit through C0 to Cw with priority over the
+       next packet commit, loading a zero window into a bypass entry. Packets
+       of the SA in flight are released as SA_INIT.
+     - test=registers (SA init under full-rate same-SA traffic, then the
+       fresh SA from sequence 1, and the access bound)
+   * - R5
+     - A reset used only after its synchroniser. With ``pd_valid`` and
+       ``pd_ready`` high, ``core_rst_n`` falls and the parser hands over
+       descriptors for two or three more edges, which are then wiped. The same
+       holds for ``dsp_*``, ``cd_*`` and ``reg_ack``. A gated group whose gate
+       ignores reset keeps stale state.
+     - high
+     - The reset synchroniser output gates ``pd_ready``, ``dsp_valid``,
+       ``cd_valid`` and ``reg_ack``, and every clock gate of a group with reset
+       state has the reset in its enable. The assertion was first made
+       asynchronous and is now synchronous (second review, case 3).
+     - test=resets (each reset alone in every cycle of a transfer, both
+       together, at the minimum length, from a random start, with an assertion
+       that no handshake completes during reset)
+   * - R6
+     - Two lanes return one tag in the same cycle with different verdicts.
+       Both see the entry waiting, no error is raised, and lane priority can
+       commit a failed packet.
+     - medium
+     - Pairwise compare of the eight captured tags. On a match the entry
+       completes as RESULT_CONFLICT and the sticky flag is set.
+     - test=lanes (same tag on two lanes in one cycle, pass and fail, in
+       every lane pair order)
+   * - R7
+     - Hold at the macro inputs was not budgeted. About 2,650 input pins on
+       about 1,400 nets need 50 ps of hold on a typical-only view, and a scan
+       flop gives 27 ps at FF. Repair with 3 to 5 buffers each costs 4,000 to
+       13,000 cells and 60 to 100 ps on every path into a macro at SS.
+     - medium
+     - One delay cell per macro input net, placed in the channels, counted in
+       the cell and area figures, and 70 ps taken from every stage that ends
+       at a macro.
+     - run record of placed and post-tree hold at FF and SS on the macro
+       input pins, with the hold cell count
+   * - R8
+     - Choosing B to come nearest 50,000 cells picks 4, but with the write in
+       C5 at most two entries are ever live, so two entries would be logic
+       added for size.
+     - medium
+     - B also sets the write-back depth (write in C(2B+1)), so every entry
+       holds a live result at full rate. B chosen within 2 to 4 after the
+       first synthesis.
+     - test=same_sa and test=workload (cycles_per_commit of 2.0 at the chosen
+       B), run record of the first synthesis with the cell counts for each B
+   * - R9
+     - The south row in MY and R0 puts the read pins against the south edge,
+       so 128 read bits per macro run past the write bits in each channel.
+     - low
+     - South row in R180 and MX, read pins next to the band.
+     - floorplan check in CI (macro orientations), run record of the
+       congestion map at global route
+
+Second review
+=============
+
+A second reading of the plan found five more cases. Each held for the plan,
+and each fix is in the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - An SA init enters C0 while an old packet of the SA is still in P0, so
+       it is not flushed. It reads the old top in P1, gets the old high half,
+       passes its ICV with the old key and commits against the new top of 0,
+       which moves the top far ahead. The new SA's packets then infer the
+       wrong high half and fail.
+     - high
+     - Packets of the SA in P0 at the init's C0, and every packet whose P1
+       read falls between the init's C0 and its Cw, are flushed as well. The
+       init is acknowledged only after Cw.
+     - test=review_cases
+   * - 2
+     - A core reset alone sweeps every window to zero and ``pd_ready`` rises
+       without software. A recorded old packet of a live SA then infers high
+       half 0, passes its ICV with the key still in the lanes, and commits as
+       new.
+     - high
+     - ENABLE bit in CONTROL, cleared by the core reset. ``pd_ready`` stays
+       low until the sweep has ended and software, having replaced the keys,
+       sets ENABLE.
+     - test=review_cases, test=resets
+   * - 3
+     - An asynchronously asserted reset drops ``cd_valid``, ``dsp_valid``,
+       ``pd_ready`` or ``reg_ack`` at any moment, inside the setup window of a
+       neighbour that is still running, which can corrupt its pointers.
+     - medium
+     - Reset asserted and released through two plain flops, whose output
+       drives both the internal reset and the port gates. Its delay is part of
+       the minimum reset length.
+     - test=resets (port outputs change only at clock edges, and every
+       handshake is cut cleanly)
+   * - 4
+     - A register reset alone during an SA init write. The core samples
+       address and data straight from the requester, which is being reset, and
+       can initialise the wrong SA.
+     - high
+     - Address, data and write flag captured into registers without reset,
+       the request passed on one cycle later, and no new request taken until
+       the core has finished. The core reports busy so that the port knows
+       this after its own reset.
+     - test=registers, test=resets (register reset in every cycle of an SA
+       init write)
+   * - 5
+     - The plan did not say when an ROB entry is free. With the head as the
+       free mark, a new packet takes an entry at C0 of its old owner and
+       overwrites the tag, so a copy of the old packet passes pre-check and
+       the old owner's Cw clears the new packet's pending flag.
+     - high
+     - Separate commit-start and free pointers. The free pointer advances at
+       the entry's Cw and sets the full test.
+     - test=review_cases
