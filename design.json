@@ -19,39 +19,77 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.176, "target_ns": 1.176},
-    {"port": "reg_clk", "period_ns": 5.0, "target_ns": 5.0}
+    {
+      "port": "core_clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "reg_rst_n", "active": "low", "sync": false}
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "rpl_engine_tb",
     "files": [
       "model/rpl_model_pkg.sv",
-      "tb/models/ICGx1_ASAP7_75t_L.sv",
+      "tb/rpl_bench_if.sv",
+      "tb/rpl_bench_pkg.sv",
       "tb/rpl_engine_tb.sv"
     ],
-    "inc": ["tb"],
+    "inc": [
+      "tb"
+    ],
     "data": null,
     "plusargs": [
-      "+test=workload",
-      "+test=same_sa",
-      "+test=window",
-      "+test=lanes",
-      "+test=backpressure",
-      "+test=resets",
-      "+test=registers",
-      "+test=commit_patterns",
-      "+test=review_cases"
+      "+test=workload +seed=1",
+      "+test=same_sa +seed=1",
+      "+test=window +seed=1",
+      "+test=lanes +seed=1",
+      "+test=backpressure +seed=1",
+      "+test=resets +seed=1",
+      "+test=registers +seed=1",
+      "+test=commit_patterns +seed=1",
+      "+test=review_cases +seed=1",
+      "+test=mixed +seed=1",
+      "+test=mixed +seed=2",
+      "+test=backpressure +seed=2"
     ]
   },
   "spec": "doc/spec.rst",
   "model": "model/rpl_model_pkg.sv",
-  "macros": ["fakeram_256x128", "fakeram_256x64", "fakeram7_128x64"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "fakeram7_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/flow.sdc", "constraints/func.sdc"]},
-  "goal": {"figure": "throughput_mpps", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/flow.sdc",
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "throughput_mpps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
