@@ -1,0 +1,65 @@
+FLOW_DIR     := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR  := $(abspath $(FLOW_DIR)/..)
+
+# DESIGN
+export DESIGN_NAME         = rpl_engine
+export DESIGN_NICKNAME     = rpl_engine
+export PLATFORM            = asap7
+export PLATFORM_DIR       ?= $(PROJECT_DIR)/build/platform/asap7_m7
+export WORK_HOME          ?= $(PROJECT_DIR)/build/pnr/orfs
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/synth/rpl_engine.v
+export SDC_FILE           ?= $(PROJECT_DIR)/constraints/flow.sdc
+
+# LIBRARIES
+export CORNER          = WC
+export ASAP7_USE_VT    = LVT SLVT
+export ADDITIONAL_LEFS = $(foreach ram,fakeram_256x128 fakeram_256x64 fakeram7_128x64,$(PLATFORM_DIR)/lef/$(ram).lef)
+export ADDITIONAL_LIBS = $(foreach ram,fakeram_256x128 fakeram_256x64 fakeram7_128x64,$(PLATFORM_DIR)/lib/NLDM/$(ram).lib)
+
+# Synthesis keeps the same cells out, but for the scan flops, which repair may size here.
+# The platform sets this list after the design's settings, so it is overridden.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* \
+                                 ICG* DHL* DLL* CKINVDC*_ASAP7_75t_SL
+
+# FLOORPLAN
+export CORE_TARGET_UTILIZATION = 56
+export CORE_WIDTH_TO_HEIGHT    = 1.25
+export CORE_TO_DIE_MARGIN      = 1.08
+export PRE_FLOORPLAN_TCL       = $(FLOW_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL      = $(FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL     = $(FLOW_DIR)/macros.tcl
+export MACRO_CHANNEL_WIDTH     = 8.0
+export MACRO_PAIR_GAP          = 2.0
+export MACRO_PLACE_HALO        = 1.0 1.0 # read by ORFS, which places no macro here
+export MACRO_ROWS_HALO_X       = 1.0
+export MACRO_ROWS_HALO_Y       = 1.0
+export TAPCELL_TCL             = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL                 = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL            = $(FLOW_DIR)/feed_points.tcl
+export PDN_M7_PITCH            = 13.5
+export PDN_FEED_MAX_PITCH      = 30
+export PDN_MAX_TRACK_SHARE     = 25
+export PNR_FEED_POINTS        ?= $(PROJECT_DIR)/build/pnr/feed_points.tsv
+
+# ROUTING LAYERS
+# Nothing above M7, which the chip grid feeds.
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# SCAN
+export SCAN_ENABLE_PORT    = scan_en
+export SCAN_EXCLUDE        = *rst_sync*
+export SCAN_CLOCK_PORTS    = core_clk reg_clk
+export SCAN_SEPARATE_CLOCK = reg_clk
+export SCAN_SEPARATE_CHAIN = 15
+export SCAN_CHAINS         = 16
+
+# PLACE
+export PRE_IO_PLACEMENT_TCL   = $(FLOW_DIR)/pins.tcl
+export PLACE_DENSITY          = 0.60
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
+export FLOW_SDC_FILES         = $(SDC_FILE)
+
+export NUM_CORES ?= 8

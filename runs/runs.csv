@@ -1,0 +1,8 @@
+run,netlist,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,utilisation_pct,decided
+p01,RTL in progress (66360 cells),place (checks failed),,,,,not routed,,,reset ports need an input delay; synchroniser first stages found by fanout too
+p02,RTL in progress (66360 cells),place,25.1,0,3.6,1586 tracks on 1532 edges over adjusted capacity; none over physical,not routed,11432,58.4,first grid dropped 2.6% (VDD) and 2.8% (VSS); denser M5 and M6; test_mode cut from the flow SDC
+p03,RTL in progress (66360 cells),place,-100.0,-11649,4.9,711 tracks on 664 edges over adjusted capacity; none over physical,not routed,11408,58.4,ingress to ROB path is the one to watch
+p04,first full synthesis (67034 cells),place,86.4,0,4.9,229 tracks on 221 edges over adjusted capacity; none over physical,not routed,11385,58.3,flow through placement passes its checks; scan ports left unbuffered
+p05,first full synthesis (67034 cells),place (checks failed),73.1,0,11.0,,not routed,11386,58.4,scan port buffers need global_connect; channel rows set the drop
+p06,first full synthesis (67034 cells),place,17.1,0,11.0,1637 tracks on 1618 edges over adjusted capacity; none over physical,not routed,11375,58.3,M5 every 2.7 um costs routing and slack
+p07,first full synthesis (67034 cells),place,77.5,0,11.1,201 tracks on 198 edges over adjusted capacity; none over physical,not routed,11406,58.4,M5 0.12 um every 3.6 um; committed layout
