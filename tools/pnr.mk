@@ -50,7 +50,7 @@ $(PNR_DIR)/floorplan.def: $(SYNTH_NETLIST) $(PNR_SDC_ALL) $(PNR_SCRIPTS) $(PLATF
 	$(PNR_MAKE) floorplan > $(PNR_DIR)/floorplan.log 2>&1 || $(call pnr_log_tail,$(PNR_DIR)/floorplan.log)
 	$(PNR_MAKE) run RUN_SCRIPT=$(abspath flow/export.tcl) EXPORT_STAGE=floorplan \
 	  > $(PNR_DIR)/floorplan_export.log 2>&1 || $(call pnr_log_tail,$(PNR_DIR)/floorplan_export.log)
-	grep -E '^(Floorplan|Macros|Scan|Power grid):' $(PNR_DIR)/floorplan.log | grep -v 'left out' | head -n 20
+	grep -E '^(Floorplan|Macros|Scan|Power grid):' $(PNR_DIR)/floorplan.log | grep -v 'Scan: left out\|Macros: u_' | head -n 20
 
 # PLACEMENT
 # Global placement, scan stitching, repair and detailed placement, then the

@@ -71,3 +71,5 @@ ORFS_TOOLS = OPENROAD_EXE=$(shell command -v $(LAYPNR))
 
 # SIMULATION
 SIMULATE = $(POPPY) sim
+
+include tools/pnr.mk
