@@ -73,3 +73,13 @@ ORFS_TOOLS = OPENROAD_EXE=$(shell command -v $(LAYPNR))
 SIMULATE = $(POPPY) sim
 
 include tools/pnr.mk
+
+# FOUR-STATE CHECK
+xcheck-run:
+	tests/xcheck/run.sh $(SIMULATE) -f tests/xcheck/xcheck.f --top rpl_xcheck_tb --seed 1
+
+# TOOL CHECK
+tool-check:
+	@for tool in $(GATESYN) $(LAYPNR) $(POPPY) $(EQCHECK); do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
