@@ -30,11 +30,14 @@ $(SYNTH_DIR)/parameters: FORCE
 
 # EQUIVALENCE
 # The placed netlist carries taps and stitched chains; taps are left out and
-# the chains are held in functional mode.
+# the chains are held in functional mode. Repair may size flops into SLVT, so
+# that sequential library is read too.
 eqcheck: eqcheck-run
 
+PLACED_EQ_LIBS = $(SYNTH_LIBS) $(LIB_DIR)/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib
+
 eqcheck-placed: $(PNR_DIR)/placed.v
-	$(MAKE) --no-print-directory eqcheck-run NETLIST=$(PNR_DIR)/placed.v EQ_IGNORED_CELLS='TAPCELL*'
+	$(MAKE) --no-print-directory eqcheck-run NETLIST=$(PNR_DIR)/placed.v EQ_IGNORED_CELLS='TAPCELL*' EQ_LIBS='$(PLACED_EQ_LIBS)'
 
 # FUNCTION
 # The bench and its checks run in the sign-off command, each group in its own

@@ -6,3 +6,4 @@ p04,first full synthesis (67034 cells),place,86.4,0,4.9,229 tracks on 221 edges 
 p05,first full synthesis (67034 cells),place (checks failed),73.1,0,11.0,,not routed,11386,58.4,scan port buffers need global_connect; channel rows set the drop
 p06,first full synthesis (67034 cells),place,17.1,0,11.0,1637 tracks on 1618 edges over adjusted capacity; none over physical,not routed,11375,58.3,M5 every 2.7 um costs routing and slack
 p07,first full synthesis (67034 cells),place,77.5,0,11.1,201 tracks on 198 edges over adjusted capacity; none over physical,not routed,11406,58.4,M5 0.12 um every 3.6 um; committed layout
+p08,pipelined RTL (66008 cells),place,112.6,0,11.8,,not routed,11914,58.6,bypass search in C1 and three-stage lane results lift placed setup by 35 ps
