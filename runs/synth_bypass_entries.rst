@@ -61,3 +61,23 @@ Counts are read from ``rpl_engine.counts.txt`` in each folder and the slack from
 the log. The netlist at B = 2 was proved equal to the RTL by ``make eqcheck``
 (71 s). The netlists at B = 3 and 4 were not checked for equivalence, and no
 layout has been run yet, so every timing figure here is an estimate.
+
+Second synthesis, after the pipelining
+======================================
+
+The RTL was then pipelined on the paths above (bypass search in C1, three-stage
+lane results, head-SA register, 16-bit counter chunks, registered pending
+matches). We synthesised it again for each B with ``make synth
+BYPASS_ENTRIES=B``, on the RTL whose files hash to ``3c498beb92a9``. The counts are
+the synthesis tool's own totals (FLOW-040), macros excluded.
+
+===  ======  ======  =====================
+B    cells   flops   slack by the estimate
+===  ======  ======  =====================
+2    66,008  11,708  +1 ps
+3    68,703  12,443  +1 ps
+4    71,403  13,183  +12 ps
+===  ======  ======  =====================
+
+B = 2 still comes nearest 50,000 cells and stays the product setting. Each
+further entry costs about 735 flops and 2,700 cells.
