@@ -6,7 +6,9 @@ The plan was reviewed before any design work, from the requirements and the
 plan alone. Concrete cases were worked through its stages and budgets, and only
 faults that could be shown with a failing case were reported. Each fault below is fixed in
 the specification, and none of the fixes eases a requirement. Bench runs are
-named by their plusargs, and run records are kept in runs/.
+named by their test plusarg (``test=NAME``). Model runs are named as ``make
+model`` reports them, and the faulty model variants as ``model/murphi/run.sh
+--mutants`` reports them. Run records are kept in runs/.
 
 First review
 ============
@@ -28,21 +30,28 @@ First review
        entry longer under a start-time admission test runs three commits in
        ten cycles.
      - high
-     - Entry taken in turn at start, loaded at C3, valid through the C2 of the
-       last commit whose read precedes the write. C2 takes the newest valid
-       entry of its SA. Admission judged for C3. B entries carry one commit
-       every two cycles for B of 2 or more.
+     - Only commits that write the window take an entry, in turn at start.
+       The entry is loaded at C3 and stays valid until a newer fill of its SA
+       or its own refill, which round robin puts after the C2 of the last
+       commit whose read precedes its write. C1 searches the entries, C2 takes
+       the hit. B entries carry one commit every two cycles for B of 2 or
+       more.
      - test=commit_patterns (x,y,x, x,x,x and x,y,x,y at full rate, each with
-       a replay), test=same_sa (cycles_per_commit), the pipeline model
+       a replay), test=same_sa (cycles_per_commit), ``make model`` (messages,
+       pipeline, pipeline_b3, pipeline_b4), mutants messages_m1 and
+       pipeline_m1. The models hold an entry for a fixed time. The longer
+       hold of the RTL is covered by the bench only.
    * - R2
      - The pending mask defined as the waiting entries. A (SA 5, seq 100) gets
        its ICV pass while an older head still waits, leaves the mask, and a
        replay of seq 100 passes pre-check and gets cipher work.
      - medium
-     - Pending flag per entry, set at a pass in P3 and cleared only by the
-       entry's own commit in Cw (or by an SA init that flushes it).
+     - Pending flag per entry, set on a pass at pre-check and cleared only by
+       the entry's own release on ``cd_*`` (or by an SA init that flushes
+       it).
      - test=commit_patterns (replay of a packet whose result is back but
-       which has not committed is DUPLICATE and not dispatched)
+       which has not committed is DUPLICATE and not dispatched), ``make
+       model`` (messages, pipeline), mutants messages_m2 and pipeline_m2
    * - R3
      - Shift by delta modulo 512. Top 1000 with 990 seen, then ESN 1512
        commits. The shift is 0 and bit 10 now claims 1502, so the real 1502 is
@@ -62,7 +71,8 @@ First review
        next packet commit, loading a zero window into a bypass entry. Packets
        of the SA in flight are released as SA_INIT.
      - test=registers (SA init under full-rate same-SA traffic, then the
-       fresh SA from sequence 1, and the access bound)
+       fresh SA from sequence 1, and the access bound), ``make model``
+       (messages, pipeline), mutants messages_m3 and pipeline_m3
    * - R5
      - A reset used only after its synchroniser. With ``pd_valid`` and
        ``pd_ready`` high, ``core_rst_n`` falls and the parser hands over
@@ -85,7 +95,8 @@ First review
      - Pairwise compare of the eight captured tags. On a match the entry
        completes as RESULT_CONFLICT and the sticky flag is set.
      - test=lanes (same tag on two lanes in one cycle, pass and fail, in
-       every lane pair order)
+       every lane pair order), ``make model`` (messages_lanes,
+       pipeline_lanes)
    * - R7
      - Hold at the macro inputs was not budgeted. About 2,650 input pins on
        about 1,400 nets need 50 ps of hold on a typical-only view, and a scan
@@ -96,17 +107,19 @@ First review
        the cell and area figures, and 70 ps taken from every stage that ends
        at a macro.
      - run record of placed and post-tree hold at FF and SS on the macro
-       input pins, with the hold cell count
+       input pins, with the hold cell count. Not run yet: the recorded runs
+       stop at placement (p08).
    * - R8
      - Choosing B to come nearest 50,000 cells picks 4, but with the write in
        C5 at most two entries are ever live, so two entries would be logic
        added for size.
      - medium
-     - B also sets the write-back depth (write in C(2B+1)), so every entry
-       holds a live result at full rate. B chosen within 2 to 4 after the
-       first synthesis.
-     - test=same_sa and test=workload (cycles_per_commit of 2.0 at the chosen
-       B), run record of the first synthesis with the cell counts for each B
+     - B also sets the write stage (Cw = C(2B+1)). Each entry holds its
+       result until its Cw, where it supplies the write data, so every entry
+       is live at full rate. B = 2 chosen after the first synthesis.
+     - test=same_sa and test=workload (cycles_per_commit 2.000 at B = 2), run
+       record of the first and second synthesis with the cell counts for each
+       B, ``make model`` (pipeline_b3, pipeline_b4, full-rate check)
    * - R9
      - The south row in MY and R0 puts the read pins against the south edge,
        so 128 read bits per macro run past the write bits in each channel.
@@ -140,7 +153,9 @@ and each fix is in the specification.
      - Packets of the SA in P0 at the init's C0, and every packet whose P1
        read falls between the init's C0 and its Cw, are flushed as well. The
        init is acknowledged only after Cw.
-     - test=review_cases
+     - test=review_cases, ``make model`` (messages, pipeline) for the P1
+       reads during the init. The models have no dispatch back-pressure, so
+       the packet held in P0 is covered by the bench only.
    * - 2
      - A core reset alone sweeps every window to zero and ``pd_ready`` rises
        without software. A recorded old packet of a live SA then infers high
@@ -168,8 +183,8 @@ and each fix is in the specification.
      - high
      - Address, data and write flag captured into registers without reset,
        the request passed on one cycle later, and no new request taken until
-       the core has finished. The core reports busy so that the port knows
-       this after its own reset.
+       the core has finished. The core reports busy and acknowledge levels,
+       whose synchronisers keep tracking it while the port is in reset.
      - test=registers, test=resets (register reset in every cycle of an SA
        init write)
    * - 5
@@ -179,5 +194,80 @@ and each fix is in the specification.
        the old owner's Cw clears the new packet's pending flag.
      - high
      - Separate commit-start and free pointers. The free pointer advances at
-       the entry's Cw and sets the full test.
-     - test=review_cases
+       the entry's release on ``cd_*`` and sets the full test.
+     - test=review_cases, mutants messages_m4 and pipeline_m4
+
+Protocol models
+===============
+
+The two protocol models found four more cases in the plan and the decisions
+taken after the reviews. Each fix is in the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M6
+     - The plan holds a bypass entry through the C2 of the commit that starts
+       in the read slot after its Cw. At B = 2 an init starts C0 in cycle 4
+       and a reject in cycle 6, and the next complete head is refused in
+       cycle 8 because its C3 would fill the init's entry, held to cycle 12.
+       Back-to-back commits run two in six cycles (283 Mpps).
+     - high
+     - An entry is needed only through the C2 of the last commit that read
+       the commit copy before its Cw, and the RTL's round robin never refills
+       it earlier. No start is refused at B of 2 or more.
+     - ``make model`` (pipeline, pipeline_b3, pipeline_b4, full-rate check),
+       mutant pipeline_m6, test=same_sa, test=commit_patterns
+   * - M5, M8
+     - An init of SA 0 has C0 in cycle 2 and Cw in cycle 7. SA 0 seq 0 has
+       its P1 in cycle 6 and is flushed but keeps its pending flag (or, in
+       P3 in the init's C0 cycle, sets it). The new SA's seq 0, with its P1
+       in cycle 8, is dropped as DUPLICATE.
+     - medium
+     - Flushing clears the pending flag at once and wins over a flag set in
+       the same cycle. A flushed descriptor in P3 never matches.
+     - ``make model`` (messages, pipeline), mutants messages_m5,
+       pipeline_m5 and pipeline_m8. No bench case yet.
+   * - stale
+     - SA 1 seq 1 fails its ICV and a lane repeats the fail after the
+       release. The tag comes round again to a retransmission of seq 1, which
+       takes the stale result, because the echo fields are equal. After an SA
+       init the same path can give a new packet a stale pass.
+     - medium
+     - None in the engine. The result word has no room for a tag generation
+       bit. The interface requires exactly one result per dispatch, and the
+       specification states what a lane that breaks it can cause.
+     - mutant messages_stale (the case itself). No bench case.
+   * - B = 1
+     - With one entry the plan's admission refuses every second start,
+       whatever the SAs and dispositions, so every stream runs at one commit
+       per four cycles.
+     - low
+     - B of 1 stays outside the product range. The RTL spaces only the fills
+       four cycles apart.
+     - mutant pipeline_b1, variant pipeline_b1_slow (``run.sh --variants``)
+
+The models also fail, as they must, on the review's faults R1, R2 and R4 and
+on an entry freed at C0 (second review case 5). They follow the rules of the
+plan and the decisions as the models were written: pending flags and tags
+freed at Cw, and bypass entries held for a fixed time.
+
+Changes made with the RTL
+=========================
+
+The RTL then changed the design in ways that the reviews and the models have
+not seen: tags and pending flags are freed at the release instead of at Cw,
+with a release queue of B + 1 slots, only commits that write the window take a
+bypass entry, which is held until a newer fill of its SA or its own refill,
+the write data comes from the bypass entry, a packet flushed by the end of
+its P3 is not dispatched, the lane results take three stages, and the register
+port holds its request level until it has seen the core's acknowledge. The specification
+gives the argument for each. They have not had an independent review of their
+own yet, and the models were not updated for them. The bench runs above cover
+them as they are.

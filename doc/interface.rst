@@ -235,7 +235,7 @@ Pre-check verdict. With ESN = (high half, seq), the packet is REPLAY when ESN is
 at most T and either T minus ESN exceeds 511 or the window bit for ESN is set.
 Otherwise it is DUPLICATE when a pending packet of the same SA has the same
 32-bit sequence number. Otherwise it passes and is dispatched. A packet is
-pending from its pass at pre-check until its release is decided at commit.
+pending from its pass at pre-check until its release on ``cd_*``.
 
 Commit. A packet that passed pre-check and got an ICV pass is tested again
 against the newest window of its SA. If ESN is above the top, the window slides
@@ -302,7 +302,13 @@ read or write of any register except SA_INIT         6 reg_clk cycles
 SA_INIT write, B from 2 to 4                         9 reg_clk cycles
 SA_INIT write that meets the reset sweep             131 reg_clk cycles
 return to idle, from reg_req sampled low             6 reg_clk cycles
+return to idle when a core reset cleared the core's  12 reg_clk cycles (137 for
+acknowledge before reg_req fell                      an SA_INIT write)
 ==================================================== ===========================
+
+The last row counts from the later of two edges: the first ``reg_clk`` edge
+after the core reset ends, and the edge that samples ``reg_req`` low. The core
+then performs the access once more before the port returns to idle.
 
 An SA init waits while the reset sweep runs. The sweep takes 256 write slots
 (512 ``core_clk`` cycles) and ends at most 516 ``core_clk`` cycles (607 ns, or
@@ -498,7 +504,12 @@ register or port. The bench takes any outcome marked as free.
    * - Result whose tag's packet is not waiting
      - Dropped, RESULT_ERROR set. This covers a second result for a tag, a
        result for a rejected packet, and a result for a tag issued before a
-       core reset.
+       core reset, as long as the tag has not been given to a new packet
+       whose SA and sequence bits 30:0 equal the echo. Such a stale result is
+       taken as the new packet's own, because the tag carries no generation
+       bit. The lanes must therefore return exactly one result for each
+       dispatch, and a result for a tag issued before a core reset must
+       arrive before that tag is given out again.
    * - Result whose echo does not match
      - Dropped, RESULT_ERROR set. The packet keeps waiting for its own result.
    * - Same tag on two or more lanes in one cycle

@@ -10,10 +10,11 @@ lanes, and every packet is released in arrival order once its ICV verdict is
 back. The window is written only when a packet commits.
 
 The block runs at 850 MHz on ASAP7 with the metal stack cut to M7. It is laid
-out flat as one level with 22 SRAM macros and about 50,000 standard cells
-(estimate). The ports, field layouts, registers and every rule that can be seen
-at the ports are given in the *rpl_engine interface* document. This document
-describes how the engine meets them.
+out flat as one level with 22 SRAM macros and 66,008 standard cells at the
+product setting (see Timing budgets), against the requirement's estimate of
+about 50,000. The ports, field layouts, registers and every rule that can be
+seen at the ports are given in the *rpl_engine interface* document. This
+document describes how the engine meets them.
 
 Units
 =====
@@ -27,7 +28,8 @@ rpl_precheck        takes parser descriptors, infers the ESN high half, tests th
 rpl_rob             128-entry reorder buffer, tags, state and pending flags in flops,
                     descriptors in two 128x64 macros, pending compare
 rpl_result_ingress  eight 48-bit lane result registers beside the ROB, checked
-                    against each other and against their entries
+                    against each other and against their entries over three
+                    stages
 rpl_commit          head of the ROB, re-test against the newest window, slide and
                     set, write both copies, release, counters
 rpl_window_shift    the 512-bit window shift, split over C2 and C3
@@ -67,11 +69,11 @@ The high half of the ESN is not in the packet, so the pre-check infers it from
 the SA's top as RFC 4303 does in appendix A2.1, with a window of W = 512. The
 exact rule, including the cases that give REPLAY when the high half would leave
 its 32-bit range, is stated in the interface document (section Anti-replay
-rules). In the hardware this is one 32-bit comparison of seq against
-Tl - 511 (taken modulo 2^32), one test of Tl against 511, and an increment and
-a decrement of Th, all in P2. The underflow case (Th = 0 with Tl below 511 and
-seq in the upper part of the range) is the one that matters in practice,
-because it is what a fresh SA sees for sequence numbers near 2^32. The overflow
+rules). In the hardware this is a comparison of seq against Tl - 511 (taken
+modulo 2^32) and a test of Tl against 511 in P2, and an increment or a
+decrement of Th in P3 (see Pre-check). The underflow case (Th = 0 with Tl below
+511 and seq in the upper part of the range) is the one that matters in
+practice, because it is what a fresh SA sees for sequence numbers near 2^32. The overflow
 case (Th = 2^32 - 1) cannot occur before the SA has carried 2^64 packets, and
 we treat it the same way for symmetry.
 
@@ -112,9 +114,10 @@ A window read reads one bank of one copy, that is its four slice macros and its
 top macro, and leaves the other bank idle. A commit writes the same bank in
 both copies, ten macros in one write slot.
 
-The ROB descriptor entry holds what the ROB flops do not, which is the 87-bit
-handle in bits 86 to 0 and the inferred ESN high half in bits 118 to 87. Bits 127 to 119
-are written as zero.
+The ROB descriptor entry holds the 87-bit handle in bits 86 to 0, the inferred
+ESN high half in bits 118 to 87 and the SA in bits 127 to 119. The commit takes
+the SA for its release from the descriptor in C1, so no 128-to-1 select of the
+SA flops sits on that path.
 
 Slot schedule
 -------------
@@ -138,50 +141,72 @@ Reset sweep
 After a core reset the store writes zero to every word of all 20 window and top
 macros. In each write slot it writes one word address in all 20 macros at once,
 from 0 to 255, so the sweep takes 256 write slots (512 cycles). SWEEP_DONE is
-set when the last write has been made. No pre-check read and no commit runs
+set when the last write has been made, 512 cycles after the reset ends in
+simulation. No pre-check read and no commit runs
 during the sweep, and an SA init waits for it.
 
 Pre-check
 =========
 
-A descriptor is accepted into the input register (P0) and enters P1 at the next
-read slot. P1 to P4 then take one cycle each and never stall.
+``pd_ready`` is high when the input register is empty, a tag is free, the
+reset sweep has ended and ENABLE is set. It depends on no input in the same
+cycle. A descriptor is taken into the input register at the edge that ends
+P0, and its P1 is the first read slot after that edge. P1 to P4 then take one
+cycle each and never stall. Because the register holds one descriptor, the
+intake takes at most one descriptor every two cycles.
 
 ======= ====== =========================================================================
 stage   slot   work
 ======= ====== =========================================================================
-P0      any    input register, waits for a read slot
-P1      read   address the pre-check copy with the SA's bank, compare (SA, seq) with the
-               pending packets, allocate the ROB entry at the tail
-P2      write  read data back about 0.24 ns after the edge, bank select, ESN inference,
-               offset = top - ESN
-P3      read   select the window bit at the offset, verdict, set the pending flag on a
-               pass, load the dispatch buffer
-P4      write  dispatch register on ``dsp_*``, ROB descriptor write
+P0      any    ``pd_*`` transfer into the input register, which also loads eight
+               copies of the search key (SA and seq), one for each group of 16 entries
+P1      read   address the pre-check copy with the SA's bank, allocate the ROB entry at
+               the tail, compare the key with every entry and register the 128 matches
+P2      write  read data back about 0.24 ns after the edge, bank select, reduce the
+               matches, ESN inference flags, offset = Tl - seq in 9 bits
+P3      read   form the high half, select the window bit at the offset, verdict, load
+               the dispatch queue
+P4      write  ``dsp_valid`` from the dispatch queue, verdict into the entry (pending
+               flag and state), ROB descriptor write
 ======= ====== =========================================================================
 
-A descriptor that waits no cycle in P0 is dispatched at the fifth edge after
-its acceptance, and one that waits a cycle at the sixth. This gives the bound
-of six cycles in the interface document.
+A descriptor whose acceptance edge is followed by a read slot is dispatched
+at the fourth edge after its acceptance, and one that waits a cycle for the
+read slot at the fifth. This is within the bound of six cycles in the interface document.
+The bench measures ``precheck_latency_cycles`` = 5 in ``test=workload``, the
+case with the wait.
+
+The inference avoids a 32-bit subtraction in P2. P2 compares bits 31 to 9 of
+Tl and seq for equal, one apart and below (seq + 1 is prepared in P1), beside
+a 9-bit subtraction of the low bits, and registers from them the epoch (the
+previous, the same or the next high half), the in-window flag and the range
+flag. P3 forms the high half Th - 1, Th or Th + 1 in two 16-bit pieces, whose
+carry and borrow come from flags that P2 registered.
 
 Pending compare
 ---------------
 
-A packet is pending from its pass in P3 until its commit's write slot Cw. Its
-ROB entry holds a pending flag for that time. The compare in P1 looks at the
-full SA and the full 32-bit sequence number of every entry whose pending flag
-is set, and at the descriptors in P2 and P3 ahead of it, since the one in P3
-sets its flag only at the end of that cycle. A match gives DUPLICATE unless the
-window test gives REPLAY, which takes precedence.
+A packet is pending from its pass at pre-check until its release on ``cd_*``.
+Its ROB entry holds a pending flag for that time, written from the P4
+register. The compare in P1 looks at the full SA and the full 32-bit sequence
+number of every entry whose pending flag is set. P4 is a write slot, so the
+next P1 comes one cycle after it and already sees the flag. The only
+descriptor ahead whose flag is not yet written is the one in P3, which is
+compared in P1 as well. That match counts only if the descriptor in P3
+passes, which P2 learns from the P4 register. A match gives DUPLICATE unless
+the window test gives REPLAY, which takes precedence.
 
 We compare all 32 bits rather than a 9-bit window offset, because two packets
 of one SA in flight can lie 512 or more apart (one of them ahead of the
 window), and a short compare would alias them.
 
-The flag is cleared only by the packet's own commit, in its Cw, or by an SA
-init that flushes the packet. It is not cleared by the lane result, so a copy
-of a packet whose ICV pass has come back but which has not yet committed is
-still caught (review finding R2).
+The flag is cleared only by the packet's own release, or by an SA init that
+flushes the packet. It is not cleared by the lane result, so a copy of a
+packet whose ICV pass has come back but which has not yet committed is still
+caught (review finding R2). We hold it until the release rather than until
+Cw because the tag is held that long as well (see Reorder buffer). A copy
+whose P1 falls after Cw but before a release that ``cd_ready`` holds back is
+REPLAY where the committed window rejects it, and DUPLICATE otherwise.
 
 A pre-check read made before a commit's Cw returns the window without that
 commit, but the committing packet's flag is still set during that read, so a
@@ -190,23 +215,26 @@ This is the stale window case of the interface document. A packet that passed
 on the stale window is tested again at commit and released as LATE_REPLAY if
 the newer window rejects it.
 
-Dispatch buffer and issue
--------------------------
+Dispatch queue and issue
+------------------------
 
 P1 to P4 never stall, because P2 must take the macro data in the cycle it
 appears and P4 must write the ROB descriptor in its write slot. Back-pressure
-is absorbed instead by a two-entry dispatch buffer (the P4 register and one
-behind it). A descriptor enters P1 only when the buffer can take every
-descriptor in P1 to P3 plus the new one, counted as if all of them pass, and
-only when the ROB has a free entry. At full rate with ``dsp_ready`` high the
-buffer is empty at every issue, so the credit never stops the flow.
+is absorbed instead by a dispatch queue of two words, which drives ``dsp_*``.
+A descriptor in P3 writes its word into the queue and advances the queue only
+if it passes. A descriptor enters P1 only when the queue can take its own word
+and that of the descriptor in P3, that is when the queue is empty, or holds one
+word and P3 is empty. At full rate with ``dsp_ready`` high the queue is empty
+at every issue, so this never stops the flow. A descriptor in the input
+register always finds a tag, because ``pd_ready`` stays low while all 128 are
+in use.
 
 Rejects
 -------
 
 A reject (REPLAY or DUPLICATE) still takes an ROB entry, so that it is released
-in order, but it sets no pending flag, gets no dispatch, and is complete as
-soon as its descriptor is written in P4.
+in order, but it sets no pending flag, gets no dispatch, and is complete once
+P4 has written its verdict.
 
 Reorder buffer
 ==============
@@ -219,8 +247,8 @@ descriptor is in the two 128x64 macros.
 state          meaning
 ============== =======================================================================
 free           not allocated
-allocated      in P1 to P3
-waiting        passed P3, waiting for its lane result
+allocated      in P1 to P4
+waiting        passed pre-check, waiting for its lane result
 pass, fail     result received
 conflict       two or more lanes returned its tag in one cycle
 reject         REPLAY or DUPLICATE at pre-check, with the code kept
@@ -230,32 +258,58 @@ Three pointers run round the buffer:
 
 * the tail, where P1 allocates,
 * the commit-start pointer (the head), which advances when an entry enters C0,
-* the free pointer, which advances when an entry's Cw has cleared its pending
-  flag.
+* the free pointer, which advances when an entry's release completes on
+  ``cd_*``. The same edge clears the entry's pending flag.
 
-The buffer is full when the tail would reach the free pointer. The head alone
-would free an entry at C0, and a new packet could then take the entry and
-overwrite its tag while the old packet's flag is still needed until Cw (second
-review case 5). Every entry, reject included, passes through C0 to Cw in order,
-so the free pointer follows the head by at most B + 1 entries.
+The buffer is full when the tail has reached the free pointer, and
+``pd_ready`` is low while it is. The head alone would free an entry at C0, and
+a new packet could then take the entry and overwrite its tag while the old
+packet's flag is still needed (second review case 5). Freeing at the release
+rather than at Cw keeps the interface's limit of 128 packets between
+acceptance and release under ``cd_ready`` back-pressure, when releases wait in
+the release queue. With ``cd_ready`` high the release completes at the end of
+Cw, so the timing is the same. Every entry, reject included, passes through C0
+to Cw and the release queue in order, so the free pointer follows the head by
+at most B + 1 entries.
 
 Tags are the entry indexes. They are given out in order from the tail, which
 starts at 0 after a core reset.
 
+The ROB keeps a copy of the head entry's SA, loaded in every write slot. The
+head and the entries change only at the ends of read slots, so the copy is
+always current in C0 and drives the commit copy's address and bank select from
+a flop.
+
 Result ingress
 ==============
 
-The eight lane results are captured together at every edge into registers
-beside the ROB. In the next cycle each result is checked and written into its
-entry.
+A lane result takes three stages.
 
-* The eight tags are compared pairwise (28 compares). Where two or more are
-  equal, RESULT_CONFLICT is set. If the entry is waiting, it becomes conflict.
-  Otherwise the results are dropped and RESULT_ERROR is set as well.
+======= ==================================================================================
+stage   work
+======= ==================================================================================
+I1      capture the eight results, with each tag also as three one-hot groups (bits 1
+        and 0, 3 and 2, 6 to 4), so that the entry select of I2 is one gate deep
+I2      compare the eight tags pairwise (28 compares), read each tag's state and echo
+        fields from its entry, check them, and register per lane a write flag, the tag,
+        the verdict and a conflict flag, and the RESULT_ERROR and RESULT_CONFLICT events
+I3      write the entry state
+======= ==================================================================================
+
+The checks of I2 are these.
+
+* Where two or more tags are equal, RESULT_CONFLICT is set. If the entry is
+  waiting, it becomes conflict. Otherwise the results are dropped and
+  RESULT_ERROR is set as well.
 * A single result for an entry that is not waiting, or whose SA echo or
   sequence echo (bits 30 to 0) differs from the entry, is dropped and
   RESULT_ERROR is set. The entry keeps waiting for its own result.
 * Otherwise the entry becomes pass or fail.
+
+An entry written in I3 still shows as waiting to I2 in that cycle. A result in
+I2 whose tag has a write in I3 is therefore refused as not waiting, which is
+what a second result for the tag must get. The status bits are set at the end
+of I3, from events registered at the end of I2.
 
 The echo check also rejects results for tags that were issued before a core
 reset, unless the new packet under that tag has the same SA and the same low 31
@@ -270,25 +324,30 @@ priority:
 
 1. a waiting SA init (see SA init),
 2. the head entry, if it is complete (not allocated and not waiting), the
-   release queue has room for it, and the bypass admission rule allows it.
+   release queue has a free slot, and, for B of 1, the fill spacing allows it.
 
 ================= ======== ========================================================================
 stage             slot     work
 ================= ======== ========================================================================
-C0                read     read the commit copy (SA's bank) and the head's ROB descriptor
-C1                write    gather registers, 512 + 64 + 128 bits
-C2                read     newest window (gathered, or the newest valid bypass entry of the same
-                           SA), delta = ESN - top, re-test, first half of the shift, clear flag
-C3                write    second half of the shift, clear, set the bit, new top, result into the
-                           bypass entry
-C4 to C(2B)                carry the write data towards both macro rows
-Cw = C(2B+1)      write    write both copies, clear the pending flag, advance the free pointer,
-                           count, put the release into the release queue
+C0                read     read the head's ROB descriptor, and for an ICV pass the commit copy
+                           (SA's bank, addressed from the head SA copy), take a release slot
+C1                write    gather registers (512 + 64 bits and the ESN), handle and SA from the
+                           descriptor into the release slot, bypass search
+C2                read     newest window by the registered hit, delta = ESN - top for every
+                           candidate top, ahead, clear and too-old flags, first half of the shift
+C3                write    second half of the shift, test of the window bit, clear, set the bit,
+                           new top, disposition, result into the bypass entry
+C4 to C(w-1)               control only (SA, entry, release slot, disposition), disposition into
+                           the release slot at the end of C(w-1)
+Cw = C(2B+1)      write    write both copies from the bypass entry, ``cd_valid`` rises
 ================= ======== ========================================================================
 
-For B of 1, Cw is C5, as for B of 2. The 128-bit descriptor rides the stages
-from C1 to Cw, because the descriptor macros cannot be read again later. Every
-later read slot belongs to another commit's C0.
+For B of 1, Cw is C5, as for B of 2. The descriptor is used at the end of C1.
+Its handle and SA go straight into the commit's release slot and its ESN high
+half into the C2 register, because the descriptor macros cannot be read again
+later. Every later read slot belongs to another commit's C0. The write data
+for Cw is not carried down the stages. The bypass entry that C3 loaded still
+holds it in Cw (see Bypass entries).
 
 The commit decision for the head entry:
 
@@ -299,17 +358,23 @@ reject                         no window access                    REPLAY, DUPLI
 flushed by an SA init          no window access                    SA_INIT
 conflict                       no window access                    RESULT_CONFLICT
 fail                           no window access                    ICV_FAIL
-pass, still new at C2          slide or set, write both copies     PASS
-pass, now set or too old       no window write                     LATE_REPLAY
+pass, still new at commit      slide or set, write both copies     PASS
+pass, now set or too old       writes back the unchanged window    LATE_REPLAY
 ============================== =================================== ==================
 
-In every case the pending flag is cleared in Cw.
+An ICV pass reads, takes a bypass entry and writes both copies whatever the
+re-test gives, because the re-test comes after C0. A late replay therefore
+writes its window back unchanged. In every case the tag and the pending flag
+are freed when the release completes on ``cd_*``.
 
 Re-test and shift
 -----------------
 
-C2 forms delta = ESN - T in 64 bits. Both lie within about 2^33 of each other,
-so the sign of the 64-bit difference is exact.
+C2 forms delta = ESN - T with its borrow, once for each candidate top (the
+gathered top and the top of every bypass entry) in parallel. The one-hot hit
+registered in C1 then picks the flags of the newest top (ahead, 512 or more
+ahead, too old) and delta[8:0], so the 64-bit select of the top stays out of
+the subtraction.
 
 * Delta of zero or less is an in-window packet. The offset -delta must be 511
   or less and its bit clear. C3 then sets that bit and the top is unchanged.
@@ -329,103 +394,125 @@ Bypass entries
 A commit's window write lands at the end of its Cw, but the next commits of
 the same SA read the commit copy in their C0 before that. The bypass entries
 hold the results of recent commits until their writes can be read back.
-``BYPASS_ENTRIES`` (B) sets both the number of entries and the write-back
-depth, with Cw = C(2B+1).
+``BYPASS_ENTRIES`` (B) sets the number of entries and the write stage,
+Cw = C(2B+1).
 
-* Every commit takes the next entry in turn when it starts. At the end of its
-  C3 a commit that writes (PASS or SA init) loads the entry with its SA, new
-  top and new image and marks it valid. Any other commit leaves the entry
-  invalid.
-* An entry loaded by the commit that started in read slot s is valid in cycles
-  s + 4 to s + Cw + 1, that is through the C2 of the last commit whose C0 read
-  comes before the write. The commit that starts in the read slot after Cw
-  reads the written data from the macros.
-* C2 takes the most recently loaded valid entry of its SA. If none is valid it
-  takes the gathered window.
-* Admission is judged for C3. A commit may start in read slot s only if the
-  entry it takes is no longer valid at cycle s + 4.
+* Only a commit that writes the window takes an entry: an ICV pass (PASS or
+  LATE_REPLAY) or an SA init. We call it a fill. Fills take the entries in
+  turn when they start. Other commits neither read nor write the window and
+  take no entry.
+* At the end of its C3 a fill loads its entry with its SA, new top and new
+  image, and the entry becomes valid. The same edge clears the valid flag of
+  any other entry of that SA, which the new fill supersedes.
+* An entry stays valid until it is superseded or loaded again. Once its write
+  has landed it equals the macro, so a later hit on it gives the same data as
+  the read.
+* C1 compares the SA of the commit in C1 with every valid entry and with the
+  fill that the commit in C3 makes at the end of that same cycle. The one-hot
+  hit is registered once for each 128-bit slice and once for the top, so the
+  select in C2 fans out from flops. No hit selects the gathered window.
+* In Cw both copies are written from the fill's entry.
 
-With one start every two cycles, an entry's previous holder started at s - 2B
-and is valid through s + 2, so for B of 2 or more admission never
-refuses a start, back-to-back commits on one SA included, and exactly B entries
-are live at full rate (review findings R1 and R8). For B of 1 the previous
-holder started at s - 2 and is valid through s + 4, so admission refuses every
-second read slot and commits start at most every fourth cycle, whatever the
-SAs. B of 1 therefore does not meet the throughput target.
+A fill that starts in read slot s writes at the end of s + 2B + 1. The last
+commit whose C0 read comes before that write starts at s + 2B and is in C2 at
+s + 2B + 2. With B of 2 or more, the next fill of the same entry is the B-th
+fill after, which starts at s + 2B at the earliest and loads the entry at the
+end of s + 2B + 3. So the entry is kept through that C2 and through its own
+Cw, and no start is ever refused for the bypass, back-to-back fills of one SA
+included (review findings R1 and R8). With B of 1 the next fill could start
+at s + 2 and load the only entry at the end of s + 5, before the commit of
+s + 4 has used it. Fills are then spaced four cycles apart, while other
+commits can start in between. B of 1 therefore does not meet the throughput
+target.
 
 The worked case of review finding R1 uses B = 2. X (SA 7, ESN 1000) starts at
-cycle t, Y (SA 9) at t + 2 and Z (SA 7, ESN 1001) at t + 4.
+cycle t, Y (SA 9) at t + 2 and Z (SA 7, ESN 1001) at t + 4, all three ICV
+passes.
 
-====== ========== ========== ========== =============================================
+====== ========== ========== ========== ==================================================
 cycle  X          Y          Z          bypass entries
-====== ========== ========== ========== =============================================
+====== ========== ========== ========== ==================================================
 t      C0
 t+1    C1
 t+2    C2         C0
 t+3    C3         C1
-t+4    C4         C2         C0 (read)  entry 0 = X (valid t+4 to t+6)
-t+5    C5 = Cw    C3         C1         X's write lands at the end of the cycle
-t+6               C4         C2         entry 1 = Y (SA 9). Z takes entry 0 (X)
-t+7               Cw         C3
-t+8                          C4         entry 0 = Z (X has expired)
-t+9                          Cw
-====== ========== ========== ========== =============================================
+t+4    C4         C2         C0 (read)  entry 0 = X from this cycle
+t+5    C5 = Cw    C3         C1         X's write from entry 0 lands at the end of the
+                                        cycle. Z's search hits entry 0
+t+6               C4         C2         entry 1 = Y (SA 9). Z takes X's image from entry 0
+t+7               Cw         C3         Y's write from entry 1
+t+8                          C4         entry 0 = Z, which superseded X
+t+9                          Cw         Z's write from entry 0
+====== ========== ========== ========== ==================================================
 
 Z's C0 read at the end of t + 4 misses X's write, so Z needs X's entry in its
-C2 at t + 6. With the entry freed one cycle early, Z would slide the window
-without bit 1000, write that back, and a later replay of 1000 would pass. The
-commit that starts at t + 6 reads after X's write and needs no entry.
+C2 at t + 6. Had the entry been dropped or loaded again before then, Z would
+slide the window without bit 1000, write that back, and a later replay of 1000
+would pass. The commit that starts at t + 6 reads after X's write and would
+find the same data in the macro and in the entry.
 
 The loop from one commit's C3 result to the next commit's C2 input, through the
 bypass select, the delta, the re-test and the shift, closes in two cycles. It
 is the block's critical loop. It is not pipelined further, and no multicycle
-path is used anywhere on ``core_clk``.
+path is used anywhere on ``core_clk``. The search in C1 takes the SA compare
+out of the loop, and the parallel deltas take the 64-bit select out of it.
 
 Release queue
 -------------
 
-Releases go from Cw into a release queue that drives ``cd_*``. The queue has
-B + 2 entries. A commit starts only if the queue entries in use plus the
-commits in C0 to Cw leave room for it, so a release never waits inside the
-pipeline. At full rate with ``cd_ready`` high at most B + 1 commits are in
-flight and the queue holds at most one, so this never stops the flow.
+Releases wait in a release queue of B + 1 slots that drives ``cd_*``. Every
+packet commit takes the next slot at C0, and an SA init takes none. C1 loads
+the handle and SA, and the disposition follows at the end of C(w-1), so
+``cd_valid`` rises in Cw. A commit starts only when a slot is free, so a
+release never waits inside the pipeline. A commit that starts at s releases at
+the end of s + 2B + 1 when ``cd_ready`` is high, so at full rate at most B + 1
+commits are between C0 and their release and the queue never stops the flow.
+Under ``cd_ready`` back-pressure the commits stop once every slot is taken,
+the tags fill up, and ``pd_ready`` falls when all 128 are in use.
 
 Counters
 --------
 
-DROP and REPLAY are counted when a release leaves the queue on ``cd_*``, so
-that what software reads matches what the packet buffer has seen. Each is a
-64-bit register with an incrementer. A LO read and the snapshot of the high
-word happen in the same core cycle, and an increment in that cycle is seen by
-the next read.
+DROP and REPLAY are counted when a release completes on ``cd_*``, so that
+what software reads matches what the packet buffer has seen. Each counter
+steps in four 16-bit chunks. A flag registered with the count tells each upper
+chunk that every bit below it is one, so it steps in the same increment in
+which they wrap, and the 64-bit value is exact in every cycle. A LO read and
+the snapshot of the high word happen in the same core cycle, and an increment
+in that cycle is seen by the next read.
 
 SA init
 =======
 
 An SA init is a pseudo-commit. When its register write is performed in the
-core it waits for the next read slot not already given to a packet commit, so
-it waits at most one commit slot. It then enters C0 with priority over the
-next packet commit, produces a zero image and top 0 in C2 and C3, loads them
-into its bypass entry, and writes both copies in its Cw. Later commits of the
-SA take the zero image from the bypass entry until the write can be read back,
-and the window is still written only at commit (review finding R4). The
-register write is acknowledged after Cw. An init waits while the reset sweep
-runs.
+core, it starts at the next read slot, ahead of any packet commit (at B of 1
+also after the fill spacing). It produces a zero image and top 0 in C2 and C3,
+loads them into its bypass entry, and writes both copies in its Cw. Later
+commits of the SA take the zero image from the bypass entry until the write can
+be read back, and the window is still written only at commit (review finding
+R4). The register write is acknowledged after Cw. An init takes no release
+slot, and it waits while the reset sweep runs.
 
-At the init's C0 the engine marks as flushed every packet of the SA that is in
-P0 to P4 or in the ROB without having started its commit, and from then until
-its Cw it also marks every packet of the SA whose P1 read falls in that time.
-Flushed packets are released as SA_INIT without window access. The second
-marking covers packets that read the old top in P1 during the init (second
-review case 1). The marking of P0 covers a packet that is held in P0 past the
-init's Cw by back-pressure. Without it that packet would read top 0, infer high
-half 0, and, if the old SA's high half was also 0 and the old key is still in
-the lanes, commit an ESN far ahead of the new SA's first packets.
+At the init's C0 the engine compares the SA with every ROB entry and with the
+descriptor in the input register (P0), and from C0 to Cw inclusive it also
+marks every descriptor of the SA whose P1 falls in that time. Marked packets
+that have not started their commit are released as SA_INIT without window
+access. The marking in P1 covers packets that read the old top during the init
+(second review case 1). The marking of P0 covers a packet that is held in P0
+past the init's Cw by back-pressure. Without it that packet would read top 0,
+infer high half 0, and, if the old SA's high half was also 0 and the old key
+is still in the lanes, commit an ESN far ahead of the new SA's first packets.
 
-A flushed packet's pending flag is cleared when it is marked, and flushed
-packets never count in the pending compare, so the new SA's first packets are
-not taken for copies of old ones. A packet flushed before the end of its P3 is
-not dispatched. One flushed later has been, or will be, dispatched, stays
+A marked packet's pending flag is cleared at once, and marked descriptors never
+count in the pending compare, so the new SA's first packets are not taken for
+copies of old ones. This includes entries of the SA that have already started
+their commit. Their disposition is fixed, but their flag is cleared before
+their release. The three runs of the interface document allow it, because
+every later packet of the SA that could match them is either flushed or judged
+against the new window.
+
+A packet marked by the end of its P3 is not dispatched, including one in P3 in
+the init's C0 cycle. One marked later has been, or will be, dispatched, stays
 waiting for its lane result, and is released only after the result has come
 back, so that no result can arrive for a tag that has been given out again.
 
@@ -438,31 +525,47 @@ and the access logic are on ``core_clk`` and are cleared by the core reset.
 Crossing
 --------
 
-* When the port is idle and samples ``reg_req`` high, it captures
-  ``reg_addr``, ``reg_wdata`` and ``reg_write`` into ``reg_clk`` registers that
-  have no reset, and one ``reg_clk`` cycle later raises its request level.
-* The core synchronises the request level (``rpl_sync``), takes the request on
-  its rising edge, reads the captured address and data, performs the access,
-  loads its read data register, and raises its acknowledge level. It also keeps
-  a busy level high from taking the request until its acknowledge has fallen
-  again.
+* When the port is idle, samples ``reg_req`` high and sees the core idle, it
+  captures ``reg_addr``, ``reg_wdata`` and ``reg_write`` into ``reg_clk``
+  registers that have no reset, and one ``reg_clk`` cycle later raises its
+  request level.
+* The core synchronises the request level (``rpl_sync``), takes the request,
+  reads the captured address and data, performs the access, loads its read
+  data register, and raises its acknowledge level. It keeps a busy level high
+  from taking the request until it sees the request level fall after its
+  acknowledge.
 * The port synchronises the acknowledge, loads ``reg_rdata`` from the core's
   read data register as the synchronised acknowledge rises, and raises
   ``reg_ack``.
-* When ``reg_req`` falls, the port lowers its request level. The core then
-  lowers its acknowledge and busy levels, and the port lowers ``reg_ack`` once
-  the synchronised acknowledge is low.
-* The port accepts a new request only when the synchronised busy level is low.
+* The port lowers its request level once it samples ``reg_req`` low while the
+  synchronised acknowledge is high. The core then lowers its acknowledge and
+  busy levels, and the port lowers ``reg_ack`` once it sees both low.
+* The port accepts a new request only when it sees both the busy and the
+  acknowledge level low.
 
 The address and data registers have no reset so that a register reset cannot
 change them while the core is still using them (second review case 4). The
 busy level lets the port know, after its own reset has cleared its state,
-whether the core is still working on an access from before the reset. Its
-synchroniser resets to busy, so the port waits until it has seen the core's
-real state. A request level that was raised before a register reset stays high
-for at least one ``reg_clk`` cycle (5 ns), which is longer than the four
-``core_clk`` cycles that the core needs to take it, so the core never sees half
-a request.
+whether the core is still working on an access from before the reset. The
+synchronisers of the busy and acknowledge levels have no reset and keep
+tracking the core while the port is in reset, so the port sees the core's real
+state as soon as its reset ends. A request level that was raised before a
+register reset stays high for at least one ``reg_clk`` cycle (5 ns), which is
+longer than the four ``core_clk`` cycles that the core needs to take it, so
+the core never sees half a request.
+
+The request level is held until the port has seen the core's acknowledge, not
+only until ``reg_req`` falls. A core reset clears the core's acknowledge and
+busy levels. If it does so before the port has withdrawn the request, the core
+takes the still raised request again after its reset and performs the access a
+second time. The interface document allows the repeated write, and
+``reg_rdata`` is not loaded again. ``reg_ack`` stays high meanwhile, so the
+return to idle can take longer than its ordinary bound of 6 ``reg_clk``
+cycles. The repeated access is acknowledged within 6 ``reg_clk`` cycles of the
+first ``reg_clk`` edge after the core reset ends (131 for an SA_INIT write,
+which waits for the sweep), and the return to idle takes 6 more. So
+``reg_ack`` falls at most 12 ``reg_clk`` cycles (137 for SA_INIT) after the
+later of that edge and the edge that samples ``reg_req`` low.
 
 Every crossing carries either a level through a two-flop synchroniser or data
 that is held for at least one period of the receiving clock before the
@@ -472,7 +575,8 @@ in both directions, and their hold checks are removed. The handshake allows at
 least 5 ns for them to settle.
 
 The access bounds are derived in the interface document (section Register
-port).
+port). The return to idle after a core reset, above, is the one bound that it
+does not yet give.
 
 Clocks, resets and modes
 ========================
@@ -548,9 +652,10 @@ Scan and clock gating
 ---------------------
 
 The block is fully scanned, with 16 chains on ``scan_in[15:0]`` and
-``scan_out[15:0]``. Chain 15 holds the ``reg_clk`` flops (about 100) and is
-clocked by ``reg_clk``. Chains 0 to 14 share the ``core_clk`` flops, about 830
-each (estimate), which sets the shift length. The scan ports stand in the RTL
+``scan_out[15:0]``. Chain 15 holds the ``reg_clk`` flops (about 65) and is
+clocked by ``reg_clk``. Chains 0 to 14 share the ``core_clk`` flops, about 780
+each at B = 2 (estimate from the 11,708 flops of the second synthesis), which
+sets the shift length. The scan ports stand in the RTL
 with ``scan_out`` tied low. The flow swaps the flops for scan flops after the
 floorplan and stitches the chains by location after the first global
 placement. No chain ends on the first flop of a synchroniser. The macros are
@@ -582,9 +687,23 @@ row length                       5 pairs and 4 gaps of 2 um = 215 um, ending at 
 die                              core plus 1.08 um on each side (four rows)
 ================================ ======================================================
 
-The outline is recomputed from the first synthesis and frozen with the RTL. The
-synthesised cell area, the core and die width, height and area, and the
-resulting utilisation are recorded here at that point.
+These are the plan's figures. The floorplan script recomputes the outline from
+the synthesised cell area, and the first synthesis came out larger than the
+estimate (see Timing budgets). The placement of the product netlist (B = 2,
+run p08) gives the following.
+
+================================ ======================================================
+item                             run p08
+================================ ======================================================
+synthesised cell area            10,221 um2 (66,008 cells)
+macro area                       26,003 um2
+core                             283.9 um wide, 227.9 um tall (64,690 um2, 1.246:1)
+die                              286.0 x 230.0 um, 1.08 um margin
+utilisation                      56.0% at the floorplan, 58.6% placed
+west end free of macros          about 69 um
+================================ ======================================================
+
+The outline is frozen with the RTL from these figures.
 
 Placement
 ---------
@@ -605,7 +724,7 @@ Placement
   (about 65 um to the slice 0 and slice 3 channels, 108 um to the top pair).
   The ROB descriptor macros are stacked at the band's east end beside the
   ``cd_*`` pins, with their read pins meeting at the band's middle.
-* The west end, about 62 um wide and free of macros, holds the pre-check control,
+* The west end, free of macros (about 69 um at p08), holds the pre-check control,
   with ``pd_*`` on the west edge and ``dsp_*`` on the north edge above it. The
   register port sits in the south-west corner below its pins.
 * The lane pins spread along the north edge and cross the north row on M5 and
@@ -623,9 +742,10 @@ channel beside its pins. The channels (eight of 8 x 84 um and two of
 8 x 42 um, about 6,000 um2 before the 1 um macro halos) have ample room for
 these and for the bank muxes and bit selects.
 
-The channel rows are about 6 um long inside the halos, and the stock tap step
-skips rows shorter than 14 um beside a macro. Cells there must still lie within 30 um of a tap, so the
-floorplan script places taps in the channel rows itself.
+The channel rows are about 6 um long inside the halos, and cells there must
+still lie within 30 um of a tap. The tap step therefore uses the tap cell as
+the end cap too, so every row piece, the short ones in the channels included,
+has a tap at each end.
 
 Pins use the layers that run across their edge. ``pd_*`` is on M4 at the west
 edge, ``cd_*`` on M6 at the east edge (over the ROB macros), and ``dsp_*`` and
@@ -644,36 +764,37 @@ on the M7 straps.
 ======= ============= ================ ==================== ==================
 layer   strap width   pitch per net    tracks per strap     share of tracks
 ======= ============= ================ ==================== ==================
-M5      0.12 um       5.4 um           not limited          not limited
-M6      0.288 um      10.8 um          7 of 168.75          8.3%
+M5      0.12 um       3.6 um           not limited          not limited
+M6      0.288 um      7.2 um           7 of 112.5           12.4%
 M7      0.544 um      13.5 um          11 of 210.9          10.4%
 ======= ============= ================ ==================== ==================
 
 A strap takes every track on which a minimum-width wire would come closer to it
 than the layer's spacing to a wide wire. On M6 and M7 (pitch 64 nm) that is 7
 tracks for a 0.288 um strap and 11 for a 0.544 um strap. Each layer carries a
-VDD and a VSS strap in every pitch, so the shares are 2 x 7 / 168.75 and
+VDD and a VSS strap in every pitch, so the shares are 2 x 7 / 112.5 and
 2 x 11 / 210.9. Both stay well inside the limit of 25%, which leaves the rest
 for the 512-bit buses. The flow measures the share on the placed grid and stops
-above the limit.
+above the limit. At p08 it measured 12.2% of the M6 tracks and 10.4% of M7.
 
-The chip grid feeds every second M7 strap of each net, at points 27 um apart
-along the strap, so the feed points of a net form a 27 um square lattice
-inside the limit of 30 um. That is about 10 fed straps and 80 feed points per
-net on the 277 x 222 um core.
+The chip grid feeds every second M7 strap of each net, 27.0 um apart, at points
+spread evenly along the strap, 28.5 um apart on the p08 core. Both spacings are
+inside the limit of 30 um. That gives 176 feed points, 88 per net.
 
 IR budget
 ---------
 
-The limit is 3% per rail, 21 mV of the typical 0.7 V supply. The current is
-estimated from 57 mW in the macros (16 x 3 + 4 x 1.5 + 2 x 1.5 mW, every macro
-accessed each cycle) and about 30 mW in the cells (estimate), 87 mW or about
-125 mA per rail. The macro rows have the densest load, 3 mW over 1,404 um2, or
-3.1 uA/um2, and we use that density for the whole core. Resistances are the
-platform's per-layer figures (0.40 ohm per square on M6 and M7, 0.46 on M5).
+The limit is 3% per rail. We first estimated the drop by hand, for a grid with
+M5 at 5.4 um and M6 at 10.8 um and the typical 0.7 V supply (21 mV). The
+current is estimated from 57 mW in the macros (16 x 3 + 4 x 1.5 + 2 x 1.5 mW,
+every macro accessed each cycle) and about 30 mW in the cells (estimate), 87 mW
+or about 125 mA per rail. The macro rows have the densest load, 3 mW over
+1,404 um2, or 3.1 uA/um2, and we use that density for the whole core.
+Resistances are the platform's per-layer figures (0.40 ohm per square on M6 and
+M7, 0.46 on M5).
 
 ================================================ ============ =========================
-path                                             drop (mV)    basis
+path (first grid)                                drop (mV)    basis
 ================================================ ============ =========================
 M7 fed strap between feed points                 5.6          strip 27 um wide, 84 uA/um,
                                                               0.74 ohm/um, 27 um span
@@ -686,9 +807,15 @@ M1 and M2 rails                                  0.1          5.4 um between M5 
 total (estimate)                                 11.2         of 21
 ================================================ ============ =========================
 
-The terms are added as if their worst points coincided, which they do not, so
-the estimate is on the safe side. The figure measured on the routed layout with
-the workload's activity replaces this table.
+The flow's analysis of the first placement (run p02, slow corner at 0.63 V,
+every macro accessed each cycle) gave 2.6% on VDD and 2.8% on VSS on that grid,
+well above the hand estimate and too close to the limit. The worst points were
+in the north row and its channels. Most of the drop was in M5 and M6, which
+carry the macro current up to M7, so we made those two layers denser (the
+table above). At p08 the drop is 1.02% on VDD and 1.08% on VSS (estimate: the
+placed design, the slow corner, the tool's default activity for the cells). The
+figure measured on the routed layout with the workload's activity replaces
+these.
 
 Timing budgets
 --------------
@@ -705,38 +832,106 @@ stage from a macro                0.218 ns clock to output, 0.240 ns with the 10
                                   leaves about 830 ps
 stage into a macro                0.05 ns setup (55 ps derated) and 70 ps of hold delay cell,
                                   leaves about 880 ps
-P2 (from the macro)               bank mux, 32-bit compare, high-half select, 64-bit
-                                  subtract for the offset
-C2 (flop to flop)                 bypass select, 64-bit delta, 512-to-1 test, shift by
-                                  delta[8:5]
-C3 (flop to flop)                 shift by delta[4:0], clear, set bit, result select
+P2 (from the macro)               bank mux, 23-bit compares and 9-bit subtraction, epoch
+                                  and range flags
+C2 (flop to flop)                 bypass select by the registered hit, one 64-bit delta
+                                  per candidate top, shift by delta[8:5]
+C3 (flop to flop)                 shift by delta[4:0], 512-to-1 test, clear, set bit,
+                                  result select
 ``pd_*``                          610 ps inside for inputs, 560 ps for ``pd_ready``
 ``dsp_*``                         500 ps inside for outputs
 ``lrN_*``                         500 ps inside, of which about 60 ps of wire across the
                                   north row (estimate)
 ``cd_*``                          560 ps inside for outputs
-flops (estimate)                  about 12,500, with 5,800 in ROB tags and flags, 590 per
+flops (plan estimate)             about 12,500, with 5,800 in ROB tags and flags, 590 per
                                   bypass entry and 2,800 in the commit stages
-cells (estimate)                  about 46,000 at B of 2 before hold repair, about 1,800 more
+cells (plan estimate)             about 46,000 at B of 2 before hold repair, about 1,800 more
                                   for each further entry with its write-back stage, and about
                                   1,400 hold cells at the macro inputs
 SLVT                              at most 28% of cells, LVT elsewhere
 ================================= ============================================================
 
-The worst-case stages are C2 and P2. C2's delta and test lie in series and its
-shift runs beside the test, so we expect it to use most of its 980 ps
-(estimate).
+The first synthesis put the worst paths, timed with ideal clocks and
+unbuffered wide nets, in the C2 bypass compare and select ahead of the delta
+(-164 ps at B = 2), the lane results into the ROB entries, the commit copy's
+address from the head pointer, the 64-bit counters and the pending compare. We
+took each off its stage without adding latency at the ports: the bypass search
+moved to C1 and the deltas run in parallel, the lane results take three
+stages, the head SA copy drives the address, the counters step in 16-bit
+chunks, and the pending matches are registered in P1. The 512-to-1 test bit
+moved from C2 to C3 with the parallel deltas.
 
 B is set after the first synthesis, within 2 to 4, to come nearest 50,000
-cells. The cell counts for each B, the chosen value, the hold cell count, the
-SLVT share and the placed worst slack are recorded here from that synthesis
-and placement.
+cells. The counts are the synthesis tool's totals for the pipelined RTL
+(second synthesis), macros excluded.
+
+===  ======  ======  =====================
+B    cells   flops   slack by the estimate
+===  ======  ======  =====================
+2    66,008  11,708  +1 ps
+3    68,703  12,443  +1 ps
+4    71,403  13,183  +12 ps
+===  ======  ======  =====================
+
+B = 2 comes nearest and is the product setting. Each further entry costs about
+735 flops and 2,700 cells. Every B is above the estimate, by about 16,000 cells
+at B = 2. Most of the excess lies in the eight lane read ports of the ROB, each
+of which selects the state, SA and sequence echo of one of 128 entries.
+
+At placement (run p08, B = 2) the worst setup slack is +112.6 ps at SS with
+ideal clocks, TNS 0, hold +11.8 ps with ideal clocks, and SLVT is 1.0% of the
+cells. The hold cell count at the macro inputs is not known yet, because no
+recorded run has reached the clock tree and hold repair.
 
 Protocol models
 ===============
 
-The pre-check, ROB and commit protocol is model-checked before its RTL is
-written, with one model of the messages and one of the pipeline cycle by cycle.
-The models, their sizes and what they leave out are described in the protocol
-models document. Every decision that the models force on this specification is
-entered here when they have run.
+The pre-check, ROB and commit protocol was model-checked before the RTL was
+written, with one model of the messages and one of the pipeline cycle by
+cycle. The models, their sizes, their runs and what they leave out are
+described in the protocol models document. They forced the following
+decisions, which the sections above state.
+
+* A bypass entry is needed through the C2 of the last commit that read the
+  commit copy before the owner's Cw, and no longer. The plan's hold,
+  through the C2 of the commit after Cw, refuses every third back-to-back
+  commit at B = 2 (two commits in six cycles, 283 Mpps).
+* A macro read in the read slot right after a write slot returns the written
+  data. The SRAM wrappers must keep this.
+* The P1 compare uses the pending flags as registered at the start of the
+  cycle and compares directly with the descriptor in P3.
+* An SA init clears the pending flag of every packet that it flushes at once,
+  wins over a flag set in the same cycle, and a flushed descriptor in P3 never
+  matches. Otherwise the first packets after the init are DUPLICATE of packets
+  from before it.
+* A flushed packet that was dispatched waits for its lane result before its
+  release.
+* A reject's commit can start in the read slot after its P4.
+* The lane echo cannot tell a late second result for a tag from the result of
+  a later packet that reuses the tag with the same SA and sequence bits 30 to
+  0. The 48-bit result word has no spare bit for a tag generation bit, so we rely on
+  the interface's rule that a lane returns exactly one result per dispatch. A
+  lane that breaks it can complete such a packet with another packet's
+  verdict, a pass included. After an SA init this is likely, because the new
+  SA's sequence numbers start again from 1.
+* The pending compare covers all 32 sequence bits, so two packets of one SA
+  that lie 2^32 apart count as copies. No sender has that many packets in
+  flight.
+* At B = 1 the plan's admission refuses every second start whatever the SAs.
+  The RTL spaces only the fills four cycles apart.
+
+The RTL departs from the models' rules in the following places. Each is safe
+by the arguments in the sections above, but none is model-checked.
+
+* Pending flags and tags are freed at the release rather than at Cw. The
+  timing is the same with ``cd_ready`` high, and the models have no ``cd_*``
+  back-pressure.
+* Only commits that write the window take a bypass entry, and an entry is held
+  until it is superseded or loaded again rather than for a fixed time. At
+  B = 1 only the fills are spaced.
+* A packet flushed by the end of its P3 is not dispatched, where the models
+  keep its dispatch. The interface allows both.
+* The init also flushes the descriptor in P0. Without dispatch back-pressure,
+  which the models leave out, such a descriptor has its P1 before Cw and is
+  flushed there anyway.
+* The lane results take three stages rather than two.
