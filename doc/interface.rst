@@ -235,7 +235,9 @@ Pre-check verdict. With ESN = (high half, seq), the packet is REPLAY when ESN is
 at most T and either T minus ESN exceeds 511 or the window bit for ESN is set.
 Otherwise it is DUPLICATE when a pending packet of the same SA has the same
 32-bit sequence number. Otherwise it passes and is dispatched. A packet is
-pending from its pass at pre-check until its release on ``cd_*``.
+pending from its pass at pre-check until its release on ``cd_*``, or until an
+SA init of its SA flushes it, whichever comes first. A packet that the init
+flushes while its commit is already under way is no longer pending either.
 
 Commit. A packet that passed pre-check and got an ICV pass is tested again
 against the newest window of its SA. If ESN is above the top, the window slides
