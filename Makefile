@@ -1,7 +1,8 @@
 include flow/synth.mk
 include tools/tools.mk
 
-.PHONY: all platform synth eqcheck eqcheck-placed bench function early xcheck model ci signoff clean
+.PHONY: all platform synth equiv equiv-placed bench function early xcheck model ci signoff clean \
+        power-sources own-checks layout-targets gds-layers scan-shift
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := all
 
@@ -32,12 +33,12 @@ $(SYNTH_DIR)/parameters: FORCE
 # The placed netlist carries taps and stitched chains; taps are left out and
 # the chains are held in functional mode. Repair may size flops into SLVT, so
 # that sequential library is read too.
-eqcheck: eqcheck-run
+equiv: equiv-run
 
 PLACED_EQ_LIBS = $(SYNTH_LIBS) $(LIB_DIR)/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib
 
-eqcheck-placed: $(PNR_DIR)/placed.v
-	$(MAKE) --no-print-directory eqcheck-run NETLIST=$(PNR_DIR)/placed.v EQ_IGNORED_CELLS='TAPCELL*' EQ_LIBS='$(PLACED_EQ_LIBS)'
+equiv-placed: $(PNR_DIR)/placed.v
+	$(MAKE) --no-print-directory equiv-run NETLIST=$(PNR_DIR)/placed.v EQ_IGNORED_CELLS='TAPCELL*' EQ_LIBS='$(PLACED_EQ_LIBS)'
 
 # FUNCTION
 # The bench and its checks run in the sign-off command, each group in its own
@@ -64,10 +65,42 @@ ci:
 	scripts/ci.sh
 
 # SIGN-OFF
+# The command runs on the rebuilt layout, then the project's own checks, each to its end. make
+# fails if any of them failed.
 signoff: gds
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/rpl_engine -j $(SIGNOFF_CORES)
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/rpl_engine -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	exit $$status
+
+# POWER SOURCES
+# The grid's M7 feed points go into the sign-off configuration, which is committed with them.
+power-sources: $(PNR_DIR)/floorplan.def
+	/usr/bin/python3 scripts/power_sources.py $(PNR_DIR)/feed_points.tsv $(SIGNOFF_CONFIG)
+
+# OWN CHECKS
+# Targets of the specification that sign-off does not measure, on the final layout.
+CHECKS_DIR := $(BUILD)/checks
+
+own-checks: layout-targets gds-layers scan-shift
+
+layout-targets: $(PNR_DIR)/final.def
+	mkdir -p $(CHECKS_DIR)
+	FINAL_DEF=$(PNR_DIR)/final.def PLATFORM_DIR=$(PLATFORM_DIR) SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) \
+	  openroad -no_init -exit scripts/check_layout_targets.tcl > $(CHECKS_DIR)/layout_targets.log 2>&1; \
+	  status=$$?; grep -E '^(ok|FAIL|figure)' $(CHECKS_DIR)/layout_targets.log; \
+	  [ $$status -eq 0 ] && grep -q '^Layout targets: PASS' $(CHECKS_DIR)/layout_targets.log \
+	  || { tail -n 5 $(CHECKS_DIR)/layout_targets.log; exit 1; }
+
+# The kit's own technology file still names the layers above M7.
+gds-layers: $(PNR_DIR)/final.gds
+	$(PYTHON_EXE) scripts/check_gds_layers.py $(PNR_DIR)/final.gds $(KIT_PLATFORM)/KLayout/asap7.lyt
+
+# Every chain shifts a random pattern through on the final netlist.
+scan-shift: $(PNR_DIR)/final.v
+	$(MAKE) --no-print-directory scan-shift-run SCAN_NETLIST=$(PNR_DIR)/final.v
 
 clean:
-	rm -rf $(SYNTH_DIR) $(BUILD)/eqcheck $(PNR_DIR) $(PLATFORM_DIR) $(PLATFORM_OK) $(SIGNOFF_OUT)
+	rm -rf $(SYNTH_DIR) $(BUILD)/equiv $(PNR_DIR) $(PLATFORM_DIR) $(PLATFORM_OK) $(SIGNOFF_OUT)
 
 FORCE:

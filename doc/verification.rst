@@ -6,7 +6,7 @@ from the interface and the specification rather than from the RTL. A reference
 model (``model/rpl_model_pkg.sv``) follows every descriptor from acceptance to
 release. Eight modelled lanes return results at random latencies, with the ICV
 verdict chosen per packet by the bench. The same bench runs on the RTL in
-Verilator and in Poppy, and the sign-off command runs it on the synthesised and
+Verilator and in our four-state simulator, and the sign-off command runs it on the synthesised and
 final netlists as well.
 
 How the model judges a packet
@@ -89,11 +89,11 @@ by a change of the design.
 Other checks
 ------------
 
-* ``make xcheck`` runs a short four-state simulation in Poppy and fails if any
+* ``make xcheck`` runs a short four-state simulation and fails if any
   handshake output, or the data of a valid one, is unknown once reset has
   acted. It was seen to fail on a copy with an undriven ``dsp_valid``.
 * ``make model`` runs the protocol models (see the Protocol models note).
-* ``make eqcheck-placed`` proves the placed netlist equal to the RTL with
+* ``make equiv-placed`` proves the placed netlist equal to the RTL with
   ``scan_en`` held low.
 
 Known weaknesses
@@ -110,5 +110,5 @@ Known weaknesses
 * The read data of a read overtaken by a core reset is not checked, since the
   interface leaves it undefined.
 * The bench applies its inputs at the falling clock edge. Driven at the rising
-  edge, Verilator missed lane results that Poppy took, which points to an
+  edge, Verilator missed lane results that the four-state simulator took, which points to an
   ordering race around the clock gates in Verilator's scheduling.

@@ -12,6 +12,10 @@ export SDC_FILE           ?= $(PROJECT_DIR)/constraints/flow.sdc
 
 # LIBRARIES
 export CORNER          = WC
+# Every stage times SS and FF, the macros with their one (typical) view at both.
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export ASAP7_USE_VT    = LVT SLVT
 export ADDITIONAL_LEFS = $(foreach ram,fakeram_256x128 fakeram_256x64 fakeram7_128x64,$(PLATFORM_DIR)/lef/$(ram).lef)
 export ADDITIONAL_LIBS = $(foreach ram,fakeram_256x128 fakeram_256x64 fakeram7_128x64,$(PLATFORM_DIR)/lib/NLDM/$(ram).lib)
@@ -63,3 +67,19 @@ export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
 export FLOW_SDC_FILES         = $(SDC_FILE)
 
 export NUM_CORES ?= 8
+
+# CLOCK TREE
+# Each SRAM clock pin gets a buffer of its own before the tree is built, so that the register
+# tree takes it in. Timing is repaired in POST_CTS_TCL, once the port budgets follow the tree.
+export PRE_CTS_TCL            = $(FLOW_DIR)/cts_prepare.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_CLOCK_LAYER        = M5
+export HOLD_SLACK_MARGIN      = 10
+export HOLD_DELAY_CELLS       = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+export SRAM_CLOCK_BUFFER      = BUFx6f_ASAP7_75t_L
+
+# DETAILED ROUTE AND FILL
+# The technology LEF has no antenna rules.
+export SKIP_ANTENNA_REPAIR          = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1

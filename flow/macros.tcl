@@ -69,7 +69,9 @@ dict for {key banks} $pairs {
 }
 
 # ROB DESCRIPTORS
-# Stacked at the east end of the band with their pins facing west, the high half on top.
+# Stacked at the east end of the band with their pins facing west, the high half on top. The
+# halves stand both halos apart: abutted, the high half's lowest pin (48 nm above its edge)
+# could not be reached on M4 without breaking the spacing to the low half's obstruction.
 set band_ly [expr {$core_ly + [microns [[[dict get $pairs "south 1" 0] getMaster] getHeight]]}]
 set band_uy [expr {$core_uy - [microns [[[dict get $pairs "north 1" 0] getMaster] getHeight]]}]
 set descriptors [dict create]
@@ -80,7 +82,10 @@ foreach inst [$block getInsts] {
 }
 set height [microns [[[dict get $descriptors hi] getMaster] getHeight]]
 set width [microns [[[dict get $descriptors hi] getMaster] getWidth]]
-if {$band_uy - $band_ly < 2 * $height + 2 * $::env(MACRO_ROWS_HALO_Y)} {
+# whole M4 pitches, so that the low half's pins stay on the tracks
+set m4_pitch [microns [[[[ord::get_db] getTech] findLayer M4] getPitch]]
+set stack_gap [expr {ceil(2 * $::env(MACRO_ROWS_HALO_Y) / $m4_pitch) * $m4_pitch}]
+if {$band_uy - $band_ly < 2 * $height + $stack_gap + 2 * $::env(MACRO_ROWS_HALO_Y)} {
   utl::error FLW 902 "The band between the macro rows is too low for the ROB descriptor macros"
 }
 set x [expr {$core_ux - $width}]
@@ -88,7 +93,7 @@ place_macro -macro_name [[dict get $descriptors hi] getName] \
   -location [list $x [expr {($band_ly + $band_uy) / 2}]] -orientation R0
 set y_hi [microns [lindex [[dict get $descriptors hi] getLocation] 1]]
 place_macro -macro_name [[dict get $descriptors lo] getName] \
-  -location [list $x [expr {$y_hi - $height}]] -orientation R0
+  -location [list $x [expr {$y_hi - $height - $stack_gap}]] -orientation R0
 
 # LOCK AND REPORT
 foreach inst [$block getInsts] {

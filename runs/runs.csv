@@ -7,3 +7,7 @@ p05,first full synthesis (67034 cells),place (checks failed),73.1,0,11.0,,not ro
 p06,first full synthesis (67034 cells),place,17.1,0,11.0,1637 tracks on 1618 edges over adjusted capacity; none over physical,not routed,11375,58.3,M5 every 2.7 um costs routing and slack
 p07,first full synthesis (67034 cells),place,77.5,0,11.1,201 tracks on 198 edges over adjusted capacity; none over physical,not routed,11406,58.4,M5 0.12 um every 3.6 um; committed layout
 p08,pipelined RTL (66008 cells),place,112.6,0,11.8,,not routed,11914,58.6,bypass search in C1 and three-stage lane results lift placed setup by 35 ps
+r01,pipelined RTL (66008 cells),cts,133.0,0,10.0,,not routed,12520.0,59.5,SRAM clock pins behind buffers of their own before the tree; tapping leaves or the tree after it left them 46 to 477 ps late
+r02a,pipelined RTL (66008 cells),route,65.4,0,10.0,511 tracks on 497 edges over adjusted capacity; none over physical,1,12851.0,60.1,ROB descriptor macros abutted: one M4 spacing marker at u_desc_hi rd_out[0]; halves now 2.016 um apart
+r02b,pipelined RTL (66008 cells),route,104.7,0,3.2,5832 tracks on 5675 edges over adjusted capacity; none over physical,0,13409.4,60.9,estimates from layer values put the clock 40 to 60 ps late; the extraction rules now feed the estimates
+r03,pipelined RTL (66008 cells),route,71.4,0,6.1,7397 tracks on 7055 edges over adjusted capacity; none over physical,0,13164.3,60.5,layout kept; sign-off at SS +102.5 ps setup and +3.9 ps hold at FF

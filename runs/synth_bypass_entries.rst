@@ -58,7 +58,7 @@ B   command                                                      folder
 ==  ===========================================================  =================
 
 Counts are read from ``rpl_engine.counts.txt`` in each folder and the slack from
-the log. The netlist at B = 2 was proved equal to the RTL by ``make eqcheck``
+the log. The netlist at B = 2 was proved equal to the RTL by ``make equiv``
 (71 s). The netlists at B = 3 and 4 were not checked for equivalence, and no
 layout has been run yet, so every timing figure here is an estimate.
 

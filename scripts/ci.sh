@@ -37,7 +37,7 @@ step place     make place
 step floorplan make pnr-check
 
 # EQUIVALENCE AND CONSTRAINTS ON THE PLACED DESIGN
-step eqcheck   make eqcheck-placed
+step equiv     make equiv-placed
 step early     make early
 
 [ -n "$failed_steps" ] && echo "failed:$failed_steps"

@@ -107,8 +107,57 @@ names = [
 reason = "No register has a writable field above bit 8, so the upper write data bits are ignored."
 
 # POWER
-# The M7 feed points follow the power grid, which is not built yet. They go in
-# sources.VDD and sources.VSS as ["M7", x, y] in um, one for each point that the
-# chip grid feeds, no more than 30 um apart.
+# The chip grid feeds every second M7 strap of each net, at points no more than
+# 30 um apart. 'make power-sources' writes them below from the floorplan.
 [power]
+# M7 FEED POINTS (written by scripts/power_sources.py from the grid's feed point list)
+sources.VDD = [
+  ["M7", 11.216, 15.322], ["M7", 11.216, 43.807], ["M7", 11.216, 72.293], ["M7", 11.216, 100.777],
+  ["M7", 11.216, 129.263], ["M7", 11.216, 157.748], ["M7", 11.216, 186.233], ["M7", 11.216, 214.718],
+  ["M7", 38.352, 15.322], ["M7", 38.352, 43.807], ["M7", 38.352, 72.293], ["M7", 38.352, 100.777],
+  ["M7", 38.352, 129.263], ["M7", 38.352, 157.748], ["M7", 38.352, 186.233], ["M7", 38.352, 214.718],
+  ["M7", 65.488, 15.322], ["M7", 65.488, 43.807], ["M7", 65.488, 72.293], ["M7", 65.488, 100.777],
+  ["M7", 65.488, 129.263], ["M7", 65.488, 157.748], ["M7", 65.488, 186.233], ["M7", 65.488, 214.718],
+  ["M7", 92.624, 15.322], ["M7", 92.624, 43.807], ["M7", 92.624, 72.293], ["M7", 92.624, 100.777],
+  ["M7", 92.624, 129.263], ["M7", 92.624, 157.748], ["M7", 92.624, 186.233], ["M7", 92.624, 214.718],
+  ["M7", 119.760, 15.322], ["M7", 119.760, 43.807], ["M7", 119.760, 72.293], ["M7", 119.760, 100.777],
+  ["M7", 119.760, 129.263], ["M7", 119.760, 157.748], ["M7", 119.760, 186.233], ["M7", 119.760, 214.718],
+  ["M7", 146.896, 15.322], ["M7", 146.896, 43.807], ["M7", 146.896, 72.293], ["M7", 146.896, 100.777],
+  ["M7", 146.896, 129.263], ["M7", 146.896, 157.748], ["M7", 146.896, 186.233], ["M7", 146.896, 214.718],
+  ["M7", 174.032, 15.322], ["M7", 174.032, 43.807], ["M7", 174.032, 72.293], ["M7", 174.032, 100.777],
+  ["M7", 174.032, 129.263], ["M7", 174.032, 157.748], ["M7", 174.032, 186.233], ["M7", 174.032, 214.718],
+  ["M7", 201.168, 15.322], ["M7", 201.168, 43.807], ["M7", 201.168, 72.293], ["M7", 201.168, 100.777],
+  ["M7", 201.168, 129.263], ["M7", 201.168, 157.748], ["M7", 201.168, 186.233], ["M7", 201.168, 214.718],
+  ["M7", 228.304, 15.322], ["M7", 228.304, 43.807], ["M7", 228.304, 72.293], ["M7", 228.304, 100.777],
+  ["M7", 228.304, 129.263], ["M7", 228.304, 157.748], ["M7", 228.304, 186.233], ["M7", 228.304, 214.718],
+  ["M7", 255.440, 15.322], ["M7", 255.440, 43.807], ["M7", 255.440, 72.293], ["M7", 255.440, 100.777],
+  ["M7", 255.440, 129.263], ["M7", 255.440, 157.748], ["M7", 255.440, 186.233], ["M7", 255.440, 214.718],
+  ["M7", 282.576, 15.322], ["M7", 282.576, 43.807], ["M7", 282.576, 72.293], ["M7", 282.576, 100.777],
+  ["M7", 282.576, 129.263], ["M7", 282.576, 157.748], ["M7", 282.576, 186.233], ["M7", 282.576, 214.718],
+]
+sources.VSS = [
+  ["M7", 4.432, 15.322], ["M7", 4.432, 43.807], ["M7", 4.432, 72.293], ["M7", 4.432, 100.777],
+  ["M7", 4.432, 129.263], ["M7", 4.432, 157.748], ["M7", 4.432, 186.233], ["M7", 4.432, 214.718],
+  ["M7", 31.568, 15.322], ["M7", 31.568, 43.807], ["M7", 31.568, 72.293], ["M7", 31.568, 100.777],
+  ["M7", 31.568, 129.263], ["M7", 31.568, 157.748], ["M7", 31.568, 186.233], ["M7", 31.568, 214.718],
+  ["M7", 58.704, 15.322], ["M7", 58.704, 43.807], ["M7", 58.704, 72.293], ["M7", 58.704, 100.777],
+  ["M7", 58.704, 129.263], ["M7", 58.704, 157.748], ["M7", 58.704, 186.233], ["M7", 58.704, 214.718],
+  ["M7", 85.840, 15.322], ["M7", 85.840, 43.807], ["M7", 85.840, 72.293], ["M7", 85.840, 100.777],
+  ["M7", 85.840, 129.263], ["M7", 85.840, 157.748], ["M7", 85.840, 186.233], ["M7", 85.840, 214.718],
+  ["M7", 112.976, 15.322], ["M7", 112.976, 43.807], ["M7", 112.976, 72.293], ["M7", 112.976, 100.777],
+  ["M7", 112.976, 129.263], ["M7", 112.976, 157.748], ["M7", 112.976, 186.233], ["M7", 112.976, 214.718],
+  ["M7", 140.112, 15.322], ["M7", 140.112, 43.807], ["M7", 140.112, 72.293], ["M7", 140.112, 100.777],
+  ["M7", 140.112, 129.263], ["M7", 140.112, 157.748], ["M7", 140.112, 186.233], ["M7", 140.112, 214.718],
+  ["M7", 167.248, 15.322], ["M7", 167.248, 43.807], ["M7", 167.248, 72.293], ["M7", 167.248, 100.777],
+  ["M7", 167.248, 129.263], ["M7", 167.248, 157.748], ["M7", 167.248, 186.233], ["M7", 167.248, 214.718],
+  ["M7", 194.384, 15.322], ["M7", 194.384, 43.807], ["M7", 194.384, 72.293], ["M7", 194.384, 100.777],
+  ["M7", 194.384, 129.263], ["M7", 194.384, 157.748], ["M7", 194.384, 186.233], ["M7", 194.384, 214.718],
+  ["M7", 221.520, 15.322], ["M7", 221.520, 43.807], ["M7", 221.520, 72.293], ["M7", 221.520, 100.777],
+  ["M7", 221.520, 129.263], ["M7", 221.520, 157.748], ["M7", 221.520, 186.233], ["M7", 221.520, 214.718],
+  ["M7", 248.656, 15.322], ["M7", 248.656, 43.807], ["M7", 248.656, 72.293], ["M7", 248.656, 100.777],
+  ["M7", 248.656, 129.263], ["M7", 248.656, 157.748], ["M7", 248.656, 186.233], ["M7", 248.656, 214.718],
+  ["M7", 275.792, 15.322], ["M7", 275.792, 43.807], ["M7", 275.792, 72.293], ["M7", 275.792, 100.777],
+  ["M7", 275.792, 129.263], ["M7", 275.792, 157.748], ["M7", 275.792, 186.233], ["M7", 275.792, 214.718],
+]
+# END OF M7 FEED POINTS
 workload = "test=workload"
