@@ -6,9 +6,10 @@ PNR_DIR      := $(BUILD)/pnr
 PNR_WORK     := $(abspath $(PNR_DIR))/orfs
 PNR_RESULTS  := $(PNR_WORK)/results/asap7/$(DESIGN)/base
 PNR_THREADS  := 8
+PNR_ROUTE_THREADS := 12
 PNR_SDC      := constraints/flow.sdc
 PNR_SDC_ALL  := constraints/flow.sdc constraints/func.sdc
-PNR_SCRIPTS  := flow/config.mk $(wildcard flow/*.tcl)
+PNR_SCRIPTS  := flow/config.mk $(wildcard flow/*.tcl) tools/parasitics.tcl
 PNR_PICTURE  := runs/placed.png
 
 PNR_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -20,6 +21,7 @@ PNR_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   PNR_OUTPUT_DIR=$(abspath $(PNR_DIR)) \
   PNR_FEED_POINTS=$(abspath $(PNR_DIR))/feed_points.tsv \
   OPENROAD_EXE=$(shell command -v $(LAYPNR)) \
+  LAYER_PARASITICS_FILE=$(abspath tools/parasitics.tcl) \
   NUM_CORES=$(PNR_THREADS) \
   -o $(PNR_RESULTS)/1_1_yosys_canonicalize.rtlil \
   -o $(PNR_RESULTS)/1_2_yosys.v \
@@ -28,7 +30,7 @@ PNR_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # A stage that fails shows the end of its log.
 pnr_log_tail = { tail -n 30 $(1); exit 1; }
 
-.PHONY: floorplan place pnr-picture pnr-check
+.PHONY: floorplan place pnr-picture pnr-check cts global-route route final gds routed-picture
 
 floorplan: $(PNR_DIR)/floorplan.def
 place: $(PNR_DIR)/placed.def
@@ -75,3 +77,73 @@ $(PNR_PICTURE): $(PNR_DIR)/placed.def flow/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/layout_picture.tcl > $(PNR_DIR)/picture.log 2>&1 \
 	  || $(call pnr_log_tail,$(PNR_DIR)/picture.log)
 	convert $(PNR_DIR)/placed_large.png -resize 800x -colors 64 $@
+
+# CLOCK TREE
+# The builder keeps skew within a bound and aims the clock pin slew under the 60 ps that
+# sign-off allows at the typical corner, here at the slow one. Timing is repaired afterwards
+# in the flow's POST_CTS_TCL.
+PNR_CTS_ARGS = -repair_clock_nets -max_slew 50 -max_skew 30
+
+cts: $(PNR_DIR)/cts.odb
+
+$(PNR_DIR)/cts.odb: $(PNR_DIR)/placed.def flow/cts_prepare.tcl flow/cts_repair.tcl flow/stage_report.tcl
+	$(PNR_MAKE) clean_cts do-cts CTS_ARGS='$(PNR_CTS_ARGS)' > $(PNR_DIR)/cts.log 2>&1 \
+	  || $(call pnr_log_tail,$(PNR_DIR)/cts.log)
+	$(call pnr_stage_report,cts)
+
+# The report of a stage writes its database, which make deletes if the report fails.
+define pnr_stage_report
+	$(PNR_MAKE) run RUN_SCRIPT=$(abspath flow/stage_report.tcl) REPORT_STAGE=$(1) \
+	  > $(PNR_DIR)/$(1)_report.log 2>&1 || $(call pnr_log_tail,$(PNR_DIR)/$(1)_report.log)
+	grep -hE '^(Stage [a-z_]+|Clock tree):' $(PNR_DIR)/$(1).log $(PNR_DIR)/$(1)_report.log | head -n 60
+endef
+
+# GLOBAL ROUTE
+# A route with overflow stops here, before the detailed router.
+global-route: $(PNR_DIR)/global_route.odb
+
+$(PNR_DIR)/global_route.odb: $(PNR_DIR)/cts.odb
+	$(PNR_MAKE) do-5_1_grt NUM_CORES=$(PNR_ROUTE_THREADS) > $(PNR_DIR)/global_route.log 2>&1 \
+	  || $(call pnr_log_tail,$(PNR_DIR)/global_route.log)
+	grep -E 'GRT-' $(PNR_DIR)/global_route.log | tail -n 12
+	$(call pnr_stage_report,global_route)
+
+# DETAILED ROUTE AND FILL
+route: $(PNR_DIR)/routed.odb
+
+$(PNR_DIR)/routed.odb: $(PNR_DIR)/global_route.odb
+	$(PNR_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc NUM_CORES=$(PNR_ROUTE_THREADS) \
+	  > $(PNR_DIR)/route.log 2>&1 || $(call pnr_log_tail,$(PNR_DIR)/route.log)
+	grep -E 'DRT-0199|DRT-0198|Number of violations' $(PNR_DIR)/route.log | tail -n 4
+	$(call pnr_stage_report,routed)
+
+# FINAL FILES AND GDS
+# The GDS is merged by KLayout from the final DEF in the flow's results folder, where the
+# technology file's LEF paths lead, and then copied beside the other final files.
+final: $(PNR_DIR)/final.def
+gds: $(PNR_DIR)/final.gds
+
+$(PNR_DIR)/final.def: $(PNR_DIR)/routed.odb flow/final_export.tcl
+	$(PNR_MAKE) run RUN_SCRIPT=$(abspath flow/final_export.tcl) > $(PNR_DIR)/final.log 2>&1 \
+	  || $(call pnr_log_tail,$(PNR_DIR)/final.log)
+	cp $(PNR_RESULTS)/6_final.odb $(PNR_DIR)/final.odb
+	cp $(PNR_RESULTS)/6_final.v $(PNR_DIR)/final.v
+	cp $(PNR_RESULTS)/6_final.def $@
+
+$(PNR_DIR)/final.gds: $(PNR_DIR)/final.def
+	rm -f $(PNR_RESULTS)/6_final.gds $(PNR_RESULTS)/6_1_merged.gds
+	$(PNR_MAKE) do-gds > $(PNR_DIR)/gds.log 2>&1 || $(call pnr_log_tail,$(PNR_DIR)/gds.log)
+	! grep -i 'warning' $(PNR_DIR)/gds.log | grep -iv 'GDS_ALLOW_EMPTY\|fakeram\|DEF UNITS does not match' | head -n 10 | grep .
+	cp $(PNR_RESULTS)/6_final.gds $@
+
+# ROUTED PICTURE
+ROUTED_PICTURE := runs/routed.png
+
+routed-picture: $(ROUTED_PICTURE)
+
+$(ROUTED_PICTURE): $(PNR_DIR)/final.def flow/layout_picture.tcl
+	PICTURE_LEFS='$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) $(addprefix $(PLATFORM_DIR)/lef/,$(addsuffix .lef,$(MACROS)))' \
+	PICTURE_DEF=$(PNR_DIR)/final.def PICTURE_FILE=$(PNR_DIR)/routed_large.png PICTURE_WIDTH=3200 \
+	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/layout_picture.tcl > $(PNR_DIR)/routed_picture.log 2>&1 \
+	  || $(call pnr_log_tail,$(PNR_DIR)/routed_picture.log)
+	convert $(PNR_DIR)/routed_large.png -resize 800x -colors 64 $@

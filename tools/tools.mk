@@ -28,7 +28,7 @@ $(SYNTH_NETLIST): $(RTL_FILES) $(FUNC_SDC) $(SYNTH_DIR)/parameters $(PLATFORM_OK
 # outputs are taken off both sides and scan_en is held low. Where the reference
 # holds x (a select with no default arm, say), the netlist may take any value
 # there, and the findings that caused it are printed.
-EQ_DIR     = $(realpath $(BUILD))/eqcheck/$(notdir $(basename $(NETLIST)))
+EQ_DIR     = $(realpath $(BUILD))/equiv/$(notdir $(basename $(NETLIST)))
 EQ_LIBS   ?= $(SYNTH_LIBS)
 EQ_HINTS  ?= $(SYNTH_DIR)/stages
 EQ_WALL_S ?= 3600
@@ -39,7 +39,7 @@ comma := ,
 space := $(subst ,, )
 yaml_list = $(subst $(space),$(comma)$(space),$(patsubst %,"%",$(strip $(1))))
 
-eqcheck-run: $(NETLIST) $(SYNTH_DIR)/parameters $(PLATFORM_OK)
+equiv-run: $(NETLIST) $(SYNTH_DIR)/parameters $(PLATFORM_OK)
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
 	$(GATESYN) ref --top $(DESIGN) $(addprefix --lib ,$(EQ_LIBS)) -G BYPASS_ENTRIES=$(BYPASS_ENTRIES) \
@@ -83,3 +83,20 @@ tool-check:
 	@for tool in $(GATESYN) $(LAYPNR) $(POPPY) $(EQCHECK); do \
 	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
+
+# SCAN SHIFT
+# The simulator runs the netlist without timing from X, on the kit's cell models, which the
+# script copies under the LVT and SLVT names. The chain lengths come from the stitcher's record
+# in the placement log.
+SCAN_DIR          ?= $(BUILD)/scan
+SCAN_NETLIST      ?= $(PNR_DIR)/final.v
+SCAN_CHAIN_RECORD ?= $(PNR_DIR)/place.log
+
+scan-shift-run:
+	rm -rf $(SCAN_DIR)
+	/usr/bin/python3 scripts/scan_shift.py prepare --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAIN_RECORD) \
+	  --platform $(PLATFORM_DIR) --bench tests/scan/scan_shift_tb.sv \
+	  --models $(addprefix tb/models/,$(addsuffix .sv,$(MACROS))) --out $(SCAN_DIR)
+	cd $(SCAN_DIR) && { $(SIMULATE) -f files.f --top scan_shift_tb -nospecify --seed 1 > sim.log 2>&1; \
+	  echo $$? > sim.status; }
+	/usr/bin/python3 scripts/scan_shift.py verdict $(SCAN_DIR)/sim.log $$(cat $(SCAN_DIR)/sim.status)
