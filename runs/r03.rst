@@ -78,6 +78,60 @@ across clock gate branches that differ by up to 60 ps. HB delay cells are allowe
 after the tree and make 6,799 of the hold cells. The repair after global routing uses the
 platform's cell list, which bars them, and adds BUFx2 and BUFx4 cells.
 
+Sign-off
+--------
+
+One whole run, ``signoff run signoff/rpl_engine.toml --out build/signoff/full1 -j 8``, took
+52 minutes, most of it in the timing audits of each mode and the DRC windows::
+
+  SIGNOFF FAIL rpl_engine (not signed off): 8 passed; failed: gatesim, equiv, rtl, structure,
+  crossings, placement, macros, grid, routing, antenna, drc, lvs, corners, parasitics, clocks, sdc,
+  constrained, exceptions, goals; open: power, ir, record
+
+Every failed check failed on one item alone, a pending row that nothing failed under any more
+(``nothing fails under the pending row rpl_engine:drc: remove the row``), and those rows are now
+gone. Every other item of those checks passed. Three checks stayed open:
+
+- power and ir: the configuration named the workload ``test=workload``, while the bench's run is
+  called ``test=workload,seed=1``. With the name corrected, both passed in a run of their own
+  (``--only power,ir``, 28 minutes): 122.7 mW at TT on that run (110.5 mW of it the macros at
+  their stated 3 and 1.5 mW), and a static drop of 1.59% on VDD and 1.54% on VSS against the
+  3% allowed, both worst at the ROB descriptor macros.
+- record: no whole run has been recorded in ``runs/signoff.csv`` yet, which needs a whole run
+  with ``--record``.
+
+Worst paths, func mode::
+
+  setup SS  +0.1025 ns  u_ingress.g_capture[4].decode_q[11] -> u_ingress.result_error
+  hold  FF  +0.0039 ns  u_commit.g_bypass[0].entry_window[421]
+                        -> u_store.g_bank[1].g_slice[3].u_pre_win.u_macro/wd_in[37]
+                        (arrival 0.2672 ns against 0.2633 ns, 50 ps of it the macro's hold time)
+
+=============================  ==========================
+Sign-off figure                value
+=============================  ==========================
+setup_slack_ns (SS)            0.1025
+hold_slack_ns (FF)             0.0039
+clock_latency_ns               0.338
+clock_skew_ns                  0.053
+port_skew_ns                   0.024
+clock_slew_ps (TT)             35.0
+router_violations              0
+drc_violations                 0 (106,307 stock markers not judged, 140 of 696 windows)
+utilisation_pct                61.0
+cell_area_um2                  13,166
+wire_length_um                 1,348,011
+throughput_mpps                425.17
+=============================  ==========================
+
+Hold at FF is the thin margin: 3.9 ps on a path into an SRAM, against the 10 ps that the flow
+aimed for. laypnr's own extraction read +6.7 ps at the SRAM inputs at FF, so sign-off reads about
+3 ps less, and the repair after global routing had left the rest of the margin on estimates.
+
+A second ``make gds`` from the committed files, in another build folder and with the outline
+frozen in the floorplan script since, gave the same final DEF and netlist byte for byte. The
+GDS differed only in the date in its header.
+
 Not checked here
 ----------------
 

@@ -160,4 +160,4 @@ sources.VSS = [
   ["M7", 275.792, 129.263], ["M7", 275.792, 157.748], ["M7", 275.792, 186.233], ["M7", 275.792, 214.718],
 ]
 # END OF M7 FEED POINTS
-workload = "test=workload"
+workload = "test=workload,seed=1"
