@@ -5,6 +5,7 @@
 PNR_DIR      := $(BUILD)/pnr
 PNR_WORK     := $(abspath $(PNR_DIR))/orfs
 PNR_RESULTS  := $(PNR_WORK)/results/asap7/$(DESIGN)/base
+PNR_REPORTS  := $(PNR_WORK)/reports/asap7/$(DESIGN)/base
 PNR_THREADS  := 8
 PNR_ROUTE_THREADS := 12
 PNR_SDC      := constraints/flow.sdc
@@ -95,17 +96,21 @@ $(PNR_DIR)/cts.odb: $(PNR_DIR)/placed.def flow/cts_prepare.tcl flow/cts_repair.t
 define pnr_stage_report
 	$(PNR_MAKE) run RUN_SCRIPT=$(abspath flow/stage_report.tcl) REPORT_STAGE=$(1) \
 	  > $(PNR_DIR)/$(1)_report.log 2>&1 || $(call pnr_log_tail,$(PNR_DIR)/$(1)_report.log)
-	grep -hE '^(Stage [a-z_]+|Clock tree):' $(PNR_DIR)/$(1).log $(PNR_DIR)/$(1)_report.log | head -n 60
+	grep -hE '^(Stage [a-z_]+|Clock tree):' $(wildcard $(PNR_DIR)/$(1).log) $(PNR_DIR)/$(1)_report.log | head -n 60
 endef
 
 # GLOBAL ROUTE
-# A route with overflow stops here, before the detailed router.
+# A route with gcell edges over their physical capacity stops here, before the detailed router.
+# Edges over the adjusted capacity (the share that fastroute.tcl keeps back) still have free
+# tracks, which laypnr's GRT-9010 says.
 global-route: $(PNR_DIR)/global_route.odb
 
 $(PNR_DIR)/global_route.odb: $(PNR_DIR)/cts.odb
 	$(PNR_MAKE) do-5_1_grt NUM_CORES=$(PNR_ROUTE_THREADS) > $(PNR_DIR)/global_route.log 2>&1 \
 	  || $(call pnr_log_tail,$(PNR_DIR)/global_route.log)
-	grep -E 'GRT-' $(PNR_DIR)/global_route.log | tail -n 12
+	grep -E 'GRT-(9010|9011|0018)' $(PNR_DIR)/global_route.log | tail -n 3
+	over=$$(grep 'GRT-9010' $(PNR_DIR)/global_route.log | tail -n 1); \
+	  [ -z "$$over" ] || echo "$$over" | grep -q 'all have free tracks'
 	$(call pnr_stage_report,global_route)
 
 # DETAILED ROUTE AND FILL
@@ -114,7 +119,8 @@ route: $(PNR_DIR)/routed.odb
 $(PNR_DIR)/routed.odb: $(PNR_DIR)/global_route.odb
 	$(PNR_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc NUM_CORES=$(PNR_ROUTE_THREADS) \
 	  > $(PNR_DIR)/route.log 2>&1 || $(call pnr_log_tail,$(PNR_DIR)/route.log)
-	grep -E 'DRT-0199|DRT-0198|Number of violations' $(PNR_DIR)/route.log | tail -n 4
+	grep -E 'Number of violations' $(PNR_DIR)/route.log | tail -n 1
+	! grep -m 5 -A 2 'violation type' $(PNR_REPORTS)/5_route_drc.rpt
 	$(call pnr_stage_report,routed)
 
 # FINAL FILES AND GDS
