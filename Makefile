@@ -6,7 +6,7 @@ include tools/tools.mk
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := all
 
-all: place
+all: gds
 
 SIGNOFF_CONFIG := signoff/rpl_engine.toml
 SIGNOFF_OUT    := $(BUILD)/signoff
@@ -99,6 +99,36 @@ gds-layers: $(PNR_DIR)/final.gds
 # Every chain shifts a random pattern through on the final netlist.
 scan-shift: $(PNR_DIR)/final.v
 	$(MAKE) --no-print-directory scan-shift-run SCAN_NETLIST=$(PNR_DIR)/final.v
+
+# HAND-OFF
+# The routed block as the chip receives it. The timing views are written from a copy of the
+# functional constraints without driving cells; sign-off reads the constraints unchanged.
+HANDOFF_FILES = $(addprefix $(HANDOFF_DIR)/$(DESIGN),.gds .v .lef _SS.lib _FF.lib _SS.spef _FF.spef _func.sdc _shift.sdc) \
+                $(HANDOFF_DIR)/trim_stack.tcl
+
+.PHONY: handoff
+handoff: $(HANDOFF_FILES)
+
+$(HANDOFF_SDC): constraints/func.sdc flow/handoff/strip_driving_cells.tcl
+	mkdir -p $(@D)
+	tclsh flow/handoff/strip_driving_cells.tcl constraints/func.sdc $@
+	! grep -q set_driving_cell $@
+
+$(HANDOFF_DIR)/$(DESIGN).gds: $(PNR_DIR)/final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/$(DESIGN).v: $(PNR_DIR)/final.def
+	mkdir -p $(@D)
+	cp $(PNR_DIR)/final.v $@
+
+$(HANDOFF_DIR)/trim_stack.tcl: flow/platform/trim_stack.tcl
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/$(DESIGN)_%.sdc: constraints/%.sdc
+	mkdir -p $(@D)
+	cp $< $@
 
 clean:
 	rm -rf $(SYNTH_DIR) $(BUILD)/equiv $(PNR_DIR) $(PLATFORM_DIR) $(PLATFORM_OK) $(SIGNOFF_OUT)
