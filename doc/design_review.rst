@@ -106,9 +106,11 @@ First review
      - One delay cell per macro input net, placed in the channels, counted in
        the cell and area figures, and 70 ps taken from every stage that ends
        at a macro.
-     - run record of placed and post-tree hold at FF and SS on the macro
-       input pins, with the hold cell count. Not run yet: the recorded runs
-       stop at placement (p08).
+     - run records r01 and r03: each SRAM clock pin is balanced with the
+       registers, and the routed layout has 471 hold cells before 628 of the
+       2,650 SRAM input pins, with hold at +3.9 ps at FF and +17.6 ps at SS
+       at sign-off. Most hold cells (6,487 of 10,770) sit at scan inputs
+       instead.
    * - R8
      - Choosing B to come nearest 50,000 cells picks 4, but with the write in
        C5 at most two entries are ever live, so two entries would be logic

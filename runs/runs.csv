@@ -11,3 +11,4 @@ r01,pipelined RTL (66008 cells),cts,133.0,0,10.0,,not routed,12520.0,59.5,SRAM c
 r02a,pipelined RTL (66008 cells),route,65.4,0,10.0,511 tracks on 497 edges over adjusted capacity; none over physical,1,12851.0,60.1,ROB descriptor macros abutted: one M4 spacing marker at u_desc_hi rd_out[0]; halves now 2.016 um apart
 r02b,pipelined RTL (66008 cells),route,104.7,0,3.2,5832 tracks on 5675 edges over adjusted capacity; none over physical,0,13409.4,60.9,estimates from layer values put the clock 40 to 60 ps late; the extraction rules now feed the estimates
 r03,pipelined RTL (66008 cells),route,71.4,0,6.1,7397 tracks on 7055 edges over adjusted capacity; none over physical,0,13164.3,60.5,layout kept; sign-off at SS +102.5 ps setup and +3.9 ps hold at FF
+s01,pipelined RTL (66008 cells),sign-off,102.5,0,3.9,none over physical,0,13166,61.0,SIGNOFF PASS in both modes at SS TT FF; workload named with its seed
