@@ -31,7 +31,7 @@ ROB descriptor macros              abutted       2.016 um gap  2.016 um gap
 Estimates from                     layer values  layer values  rules
 Setup WNS at SS, placed            +78.0 ps      +116.0 ps     -78.4 ps
 Setup WNS at SS, global route      +65.4 ps      +99.4 ps      +28.0 ps
-Setup WNS at SS, routed, extracted not read      +104.7 ps     +71.4 ps
+Setup WNS at SS, routed            not read      +104.7 ps     +71.4 ps
 Hold WNS, routed, extracted        not read      +3.2 ps       +6.1 ps (FF)
 Edges over adjusted capacity       497           5,675         7,055
 Router markers                     1             0             0

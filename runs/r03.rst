@@ -21,7 +21,7 @@ Setup WNS, SS               -78.4        +1.2         +28.0        +71.4        
 Setup TNS, SS               -159.5       0            0            0            0
 Hold WNS, SS                -0.3 (both)  -18.5        +20.1        +15.6        +17.6
 Hold WNS, FF                             -11.0        +10.1        +6.1         +3.9
-Cells (fill and taps aside) 80,290       88,235       92,016       92,016
+Cells, no fill or taps      80,290       88,235       92,016       92,016
 Hold cells                  0            6,989        10,770       10,770
 Cell area, um2              12,183       12,868       13,164       13,164
 Utilisation                 59.0%        60.1%        60.5%        60.5%
