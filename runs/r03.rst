@@ -125,7 +125,7 @@ throughput_mpps                425.17
 =============================  ==========================
 
 Hold at FF is the thin margin: 3.9 ps on a path into an SRAM, against the 10 ps that the flow
-aimed for. laypnr's own extraction read +6.7 ps at the SRAM inputs at FF, so sign-off reads about
+aimed for. the router's own extraction read +6.7 ps at the SRAM inputs at FF, so sign-off reads about
 3 ps less, and the repair after global routing had left the rest of the margin on estimates.
 
 A second ``make gds`` from the committed files, in another build folder and with the outline
