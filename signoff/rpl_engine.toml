@@ -161,3 +161,33 @@ sources.VSS = [
 ]
 # END OF M7 FEED POINTS
 workload = "test=workload,seed=1"
+
+# PLANTED FAULTS
+# The commands keep make off the layout files, because the checked-out sources are newer than
+# the build and would start a rebuild.
+[[fault]]
+name = "wide_m7_straps"
+build = "/usr/bin/python3 tests/faults/widen_m7_straps.py"
+needs = ["build/pnr/final.def"]
+command = "make -o build/pnr/final.def -o build/pnr/final.gds layout-targets"
+says = "FAIL tracks M7"
+
+[[fault]]
+name = "m8_strap"
+build = "$PYTHON_EXE tests/faults/add_m8_strap.py"
+needs = ["build/pnr/final.gds"]
+command = "make -o build/pnr/final.def -o build/pnr/final.gds gds-layers"
+says = "FAIL gds_layers"
+
+[[fault]]
+name = "open_scan_input"
+build = "/usr/bin/python3 tests/faults/cut_scan_chain.py"
+needs = ["build/pnr/final.v"]
+command = "make -o build/pnr/final.def -o build/pnr/final.gds scan-shift"
+says = "SCAN FAIL"
+
+[[fault]]
+name = "dispatch_count_unreset"
+patch = "tests/faults/dispatch_count_unreset.patch"
+command = "make xcheck"
+says = "unknown value on dsp_valid"
