@@ -17,6 +17,25 @@ lef = [
   "build/platform/asap7_m7/lef/asap7sc7p5t_28_*_1x_220121a.lef",
 ]
 
+# CORNERS
+# The kit's extraction rules have ten levels against the seven of the trimmed LEF, and with them
+# the extractor takes the tables of M8 and M9 for wires on M3 to M6. Every corner reads the
+# trimmed rules that the stack trim writes.
+[[corner]]
+name = "SS"
+role = "slow"
+rcx = "build/platform/asap7_m7/rcx_patterns.rules"
+
+[[corner]]
+name = "TT"
+role = "typical"
+rcx = "build/platform/asap7_m7/rcx_patterns.rules"
+
+[[corner]]
+name = "FF"
+role = "fast"
+rcx = "build/platform/asap7_m7/rcx_patterns.rules"
+
 # MACROS
 # The kit's fakeram models OR each write into the old word, and fakeram7_128x64
 # ships an empty stub, so all three use our own models.
