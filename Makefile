@@ -1,8 +1,9 @@
 include flow/synth.mk
 include tools/tools.mk
+include tests/formal/formal.mk
 
 .PHONY: all platform synth equiv equiv-placed bench function early xcheck model ci signoff clean \
-        power-sources own-checks layout-targets gds-layers scan-shift
+        power-sources own-checks layout-targets gds-layers scan-shift formal
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := all
 

@@ -47,6 +47,7 @@
     "files": [
       "model/rpl_model_pkg.sv",
       "tb/rpl_bench_if.sv",
+      "tb/rpl_backdoor_pkg.sv",
       "tb/rpl_bench_pkg.sv",
       "tb/rpl_engine_tb.sv"
     ],

@@ -30,6 +30,8 @@ step() {
 step platform  make platform
 step function  make function
 step xcheck    make xcheck
+step formal    make formal
+step whitebox  make whitebox
 
 # FLOW THROUGH GLOBAL PLACEMENT
 step synth     make synth
