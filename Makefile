@@ -102,17 +102,36 @@ scan-shift: $(PNR_DIR)/final.v
 	$(MAKE) --no-print-directory scan-shift-run SCAN_NETLIST=$(PNR_DIR)/final.v
 
 # HAND-OFF
-# The routed block as the chip receives it. The timing views are written from a copy of the
-# functional constraints without driving cells; sign-off reads the constraints unchanged.
-HANDOFF_FILES = $(addprefix $(HANDOFF_DIR)/$(DESIGN),.gds .v .lef _SS.lib _FF.lib _SS.spef _FF.spef _func.sdc _shift.sdc) \
-                $(HANDOFF_DIR)/trim_stack.tcl
+# The routed block as the chip receives it. The timing models are written from a copy of the
+# flow's constraints without driving cells, so that they carry the arcs of both modes. Each
+# mode's constraints are handed over for each corner on their own, read on the final layout with
+# the corner's parasitics and written out with every port delay a plain number from the clock
+# port, because the budgets count from the mean clock arrival at the registers, which differs
+# between SS and FF.
+HANDOFF_CORNERS := SS FF
+HANDOFF_MODES   := func shift
+HANDOFF_CHECKS  := $(HANDOFF_DIR)/checks
+HANDOFF_THREADS := 2
+HANDOFF_SIGNOFF ?= $(SIGNOFF_OUT)/rpl_engine
 
-.PHONY: handoff
+HANDOFF_MODE_SDCS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(mode)_$(corner).sdc))
+HANDOFF_FILES = $(addprefix $(HANDOFF_DIR)/$(DESIGN),.gds .v .lef _SS.lib _FF.lib _SS.spef _FF.spef _scan.tsv _feed_points.tsv) \
+                $(HANDOFF_MODE_SDCS) $(HANDOFF_DIR)/trim_stack.tcl
+
+HANDOFF_LEFS = $(TECH_LEF) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+               $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(addprefix $(PLATFORM_DIR)/lef/,$(addsuffix .lef,$(MACROS)))
+# The cells' libraries of one corner, LVT and SLVT as in the netlist, and the macros' one view.
+HANDOFF_SEQ_LIBS = $(foreach vt,LVT SLVT,$(HANDOFF_CHECKS)/lib/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+handoff_libs = $(subst _SS_,_$(1)_,$(filter-out %.lib,$(SYNTH_LIBS)) $(HANDOFF_SEQ_LIBS)) \
+               $(addprefix $(LIB_DIR)/,$(addsuffix .lib,$(MACROS)))
+
+.PHONY: handoff handoff-sdc handoff-check handoff-readback
 handoff: $(HANDOFF_FILES)
+handoff-sdc: $(HANDOFF_MODE_SDCS)
 
-$(HANDOFF_SDC): constraints/func.sdc flow/handoff/strip_driving_cells.tcl
+$(HANDOFF_SDC): constraints/flow.sdc constraints/func.sdc flow/handoff/view_sdc.tcl
 	mkdir -p $(@D)
-	tclsh flow/handoff/strip_driving_cells.tcl constraints/func.sdc $@
+	tclsh flow/handoff/view_sdc.tcl constraints/flow.sdc $@
 	! grep -q set_driving_cell $@
 
 $(HANDOFF_DIR)/$(DESIGN).gds: $(PNR_DIR)/final.gds
@@ -127,9 +146,78 @@ $(HANDOFF_DIR)/trim_stack.tcl: flow/platform/trim_stack.tcl
 	mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/$(DESIGN)_%.sdc: constraints/%.sdc
+# The grid's feed points are written at the floorplan, which the final layout keeps.
+$(HANDOFF_DIR)/$(DESIGN)_feed_points.tsv: $(PNR_DIR)/final.def
 	mkdir -p $(@D)
-	cp $< $@
+	cp $(PNR_DIR)/feed_points.tsv $@
+
+# Chains traced through the netlist from scan_in to scan_out; a broken chain fails.
+$(HANDOFF_DIR)/$(DESIGN)_scan.tsv: $(HANDOFF_DIR)/$(DESIGN).v scripts/handoff/scan_chains.py
+	/usr/bin/python3 scripts/handoff/scan_chains.py $< --out $@ | tail -n 1
+
+# SEQUENTIAL LIBRARIES FOR TIMING
+# OpenSTA stops the clock at a clock gate whose SE is held at 1, as the shift mode holds it: the
+# falling arc from CLK to GCLK carries the condition (ENA) + (!ENA * SE). The timing sessions
+# read copies of the sequential libraries without that condition, as sign-off does.
+$(HANDOFF_CHECKS)/lib/%.lib: $(LIB_DIR)/%.lib
+	mkdir -p $(@D)
+	sed '/timing_type : combinational_fall;/{n;s/^\(\s*\)when : "(ENA) + (!ENA \* SE)";$$/\1/}' $< > $@
+	sed -n '/timing_type : combinational_fall;/{n;/(ENA) + (!ENA \* SE)/p}' $< | grep -q .
+	! sed -n '/timing_type : combinational_fall;/{n;/(ENA) + (!ENA \* SE)/p}' $@ | grep -q .
+
+# STAND-ALONE CONSTRAINTS
+# One session for each mode and corner, on the final DEF and the corner's hand-off parasitics.
+# The session also writes the port slacks against the reference pins and the clock arrivals at
+# the registers into the checks folder.
+define handoff_sdc_rule
+$(HANDOFF_DIR)/$(DESIGN)_$(1)_$(2).sdc: constraints/$(1).sdc $(HANDOFF_DIR)/$(DESIGN)_$(2).spef $(PNR_DIR)/final.def \
+    $(subst _SS_,_$(2)_,$(HANDOFF_SEQ_LIBS)) flow/handoff/resolve_sdc.tcl flow/handoff/port_slacks.tcl
+	mkdir -p $(HANDOFF_CHECKS)
+	HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_CONSTRAINTS=constraints/$(1).sdc HANDOFF_SDC=$$@ \
+	HANDOFF_LEFS='$(HANDOFF_LEFS)' HANDOFF_LIBS='$(call handoff_libs,$(2))' HANDOFF_DEF=$(PNR_DIR)/final.def \
+	HANDOFF_SPEF=$(HANDOFF_DIR)/$(DESIGN)_$(2).spef HANDOFF_REPORTS=$(HANDOFF_CHECKS) \
+	  openroad -no_init -threads $(HANDOFF_THREADS) -exit flow/handoff/resolve_sdc.tcl \
+	  > $(HANDOFF_CHECKS)/resolve_$(1)_$(2).log 2>&1 || { tail -n 20 $(HANDOFF_CHECKS)/resolve_$(1)_$(2).log; exit 1; }
+	grep -h '^Resolved' $(HANDOFF_CHECKS)/resolve_$(1)_$(2).log
+
+# A plain timer reads the constraints with the hand-off netlist and parasitics. It fails on any
+# warning, on a reference pin or a sourced helper left in them, and where check_setup finds
+# other unconstrained ends than with the source constraints.
+$(HANDOFF_CHECKS)/ports_flat_$(1)_$(2).tsv: $(HANDOFF_DIR)/$(DESIGN)_$(1)_$(2).sdc $(HANDOFF_DIR)/$(DESIGN).v \
+    $(HANDOFF_DIR)/$(DESIGN)_$(2).spef $(subst _SS_,_$(2)_,$(HANDOFF_SEQ_LIBS)) scripts/handoff/check_sdc.tcl flow/handoff/port_slacks.tcl
+	HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_SDC=$(HANDOFF_DIR)/$(DESIGN)_$(1)_$(2).sdc HANDOFF_TOP=$(DESIGN) \
+	HANDOFF_LIBS='$(call handoff_libs,$(2))' HANDOFF_NETLIST=$(HANDOFF_DIR)/$(DESIGN).v \
+	HANDOFF_SPEF=$(HANDOFF_DIR)/$(DESIGN)_$(2).spef HANDOFF_REPORTS=$(HANDOFF_CHECKS) \
+	HANDOFF_SETUP_REFERENCE=$(HANDOFF_CHECKS)/setup_reference_$(1)_$(2).txt \
+	  sta -no_init -threads $(HANDOFF_THREADS) -exit scripts/handoff/check_sdc.tcl > $(HANDOFF_CHECKS)/check_$(1)_$(2).log 2>&1; \
+	  status=$$$$?; grep -hE '^(FAIL|SDC check)' $(HANDOFF_CHECKS)/check_$(1)_$(2).log; \
+	  [ $$$$status -eq 0 ] && grep -q '^SDC check PASS' $(HANDOFF_CHECKS)/check_$(1)_$(2).log \
+	  || { tail -n 5 $(HANDOFF_CHECKS)/check_$(1)_$(2).log; exit 1; }
+
+# The block as chip integration sees it: abstract, timing model, the kit's buffers for the
+# driving cell and the mode's constraints.
+$(HANDOFF_CHECKS)/ports_model_$(1)_$(2).tsv: $(HANDOFF_DIR)/$(DESIGN)_$(1)_$(2).sdc $(HANDOFF_DIR)/$(DESIGN).lef \
+    $(HANDOFF_DIR)/$(DESIGN)_$(2).lib scripts/handoff/readback.tcl flow/handoff/port_slacks.tcl
+	HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_SDC=$(HANDOFF_DIR)/$(DESIGN)_$(1)_$(2).sdc HANDOFF_TOP=$(DESIGN) \
+	HANDOFF_TECH_LEF=$(TECH_LEF) HANDOFF_LEF=$(HANDOFF_DIR)/$(DESIGN).lef HANDOFF_LIB=$(HANDOFF_DIR)/$(DESIGN)_$(2).lib \
+	HANDOFF_CELL_LIBS=$(LIB_DIR)/asap7sc7p5t_INVBUF_LVT_$(2)_nldm_220122.lib.gz HANDOFF_REPORTS=$(HANDOFF_CHECKS) \
+	  openroad -no_init -exit scripts/handoff/readback.tcl > $(HANDOFF_CHECKS)/readback_$(1)_$(2).log 2>&1 \
+	  || { tail -n 20 $(HANDOFF_CHECKS)/readback_$(1)_$(2).log; exit 1; }
+	grep -h '^Read-back' $(HANDOFF_CHECKS)/readback_$(1)_$(2).log
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc_rule,$(mode),$(corner)))))
+
+handoff-check: $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECKS)/ports_flat_$(mode)_$(corner).tsv))
+
+# READ-BACK
+# Port slacks of the model against flat timing of the netlist with the same constraints, with
+# the reference pins, and in the sign-off run where its reports exist. A model slack more than
+# 10 ps above the flat one fails. One model serves both modes, so it is pessimistic where the
+# shift mode's case analysis cuts a path inside the block. The reset pins are left out: their
+# bound is a max delay that ignores clock latency, and the model's arcs carry the tree's delay.
+handoff-readback: handoff-check $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECKS)/ports_model_$(mode)_$(corner).tsv))
+	/usr/bin/python3 scripts/handoff/compare_ports.py --reports $(HANDOFF_CHECKS) --signoff $(HANDOFF_SIGNOFF) \
+	  --tolerance 10 --exempt core_rst_n reg_rst_n --out $(HANDOFF_CHECKS)/readback.rst
 
 clean:
 	rm -rf $(SYNTH_DIR) $(BUILD)/equiv $(PNR_DIR) $(PLATFORM_DIR) $(PLATFORM_OK) $(SIGNOFF_OUT)

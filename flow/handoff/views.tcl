@@ -17,8 +17,10 @@ read_db $::env(HANDOFF_DB)
 read_sdc $::env(HANDOFF_SDC)
 
 # PARASITICS
+# The model is timed on the parasitics as written, so they are read back before it is made.
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $out/${design}_$corner.spef
+read_spef $out/${design}_$corner.spef
 
 # TIMING MODEL
 # The arcs carry the clock tree's insertion delay and no source latency.
