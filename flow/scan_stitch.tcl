@@ -1,7 +1,9 @@
-# SCAN CHAINS BY LOCATION
-# The flops of SCAN_SEPARATE_CLOCK get a chain of their own. The others are cut into equal
-# chains by x, and each chain runs north along the west half of its strip and back south
-# along the east half, so both ends lie near the scan ports on the south edge.
+# SCAN CHAINS BY CLOCK GATE
+# Flops are grouped by the clock gate that drives them, or by the port for flops with none,
+# so that consecutive flops of a chain share a branch of the tree. A chain that crosses
+# branches sees their difference in insertion delay as hold skew on each crossing. The flops
+# of SCAN_SEPARATE_CLOCK get a chain of their own; the others form one sequence, cut into
+# chains of equal length.
 set block [ord::get_db_block]
 set chain_count $::env(SCAN_CHAINS)
 
@@ -30,14 +32,15 @@ proc output_net {inst} {
   return NULL
 }
 
-# CLOCK DOMAINS
+# CLOCK DOMAINS AND BRANCHES
 # Traced from each clock port through buffers, inverters and clock gates to the flops.
 array set domain {}
+array set branch {}
 foreach clock_port $::env(SCAN_CLOCK_PORTS) {
-  set queue [list [[$block findBTerm $clock_port] getNet]]
+  set queue [list [list [[$block findBTerm $clock_port] getNet] $clock_port]]
   array unset seen
   while {[llength $queue] > 0} {
-    set net [lindex $queue 0]
+    lassign [lindex $queue 0] net gate
     set queue [lrange $queue 1 end]
     if {$net eq "NULL" || [info exists seen([$net getName])]} {
       continue
@@ -51,11 +54,12 @@ foreach clock_port $::env(SCAN_CLOCK_PORTS) {
       set master [$inst getMaster]
       set pin [[$iterm getMTerm] getName]
       if {[$master findMTerm GCLK] ne "NULL" && $pin eq "CLK"} {
-        lappend queue [[$inst findITerm GCLK] getNet]
+        lappend queue [list [[$inst findITerm GCLK] getNet] [$inst getName]]
       } elseif {[is_buffer $master]} {
-        lappend queue [output_net $inst]
+        lappend queue [list [output_net $inst] $gate]
       } elseif {[$master findMTerm SI] ne "NULL" && $pin eq "CLK"} {
         set domain([$inst getName]) $clock_port
+        set branch([$inst getName]) $gate
       }
     }
   }
@@ -146,44 +150,96 @@ foreach name $first_stages {
   puts "Scan: synchroniser first stage $name"
 }
 
-# PARTITION
+# ORDER
+# Branches are taken nearest first from where the last one ended, and the flops of a branch
+# nearest first from where the chain entered it.
 proc centre {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-set separate {}
-set main {}
+proc nearest {entries x y} {
+  set best 0
+  set best_distance -1
+  set index 0
+  foreach entry $entries {
+    set distance [expr {abs([lindex $entry 1] - $x) + abs([lindex $entry 2] - $y)}]
+    if {$best_distance < 0 || $distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+    incr index
+  }
+  return $best
+}
+
+proc branch_order {groups x y} {
+  set order {}
+  while {[dict size $groups] > 0} {
+    set best ""
+    set best_distance -1
+    dict for {name entries} $groups {
+      set count [llength $entries]
+      set sum_x 0
+      set sum_y 0
+      foreach entry $entries {
+        incr sum_x [lindex $entry 1]
+        incr sum_y [lindex $entry 2]
+      }
+      set distance [expr {abs($sum_x / $count - $x) + abs($sum_y / $count - $y)}]
+      if {$best_distance < 0 || $distance < $best_distance} {
+        set best $name
+        set best_distance $distance
+      }
+    }
+    set entries [dict get $groups $best]
+    dict unset groups $best
+    while {[llength $entries] > 0} {
+      set index [nearest $entries $x $y]
+      set entry [lindex $entries $index]
+      set entries [lreplace $entries $index $index]
+      lappend order $entry
+      set x [lindex $entry 1]
+      set y [lindex $entry 2]
+    }
+  }
+  return $order
+}
+
+set separate_groups [dict create]
+set main_groups [dict create]
 foreach inst $flops {
   lassign [centre $inst] x y
   set entry [list $inst $x $y]
-  if {$domain([$inst getName]) eq $::env(SCAN_SEPARATE_CLOCK)} {
-    lappend separate $entry
+  set name [$inst getName]
+  if {$domain($name) eq $::env(SCAN_SEPARATE_CLOCK)} {
+    dict lappend separate_groups $branch($name) $entry
   } else {
-    lappend main $entry
+    dict lappend main_groups $branch($name) $entry
   }
 }
+puts "Scan: [dict size $main_groups] clock branches in the main chains,\
+  [dict size $separate_groups] in the $::env(SCAN_SEPARATE_CLOCK) chain"
 
-proc u_order {entries} {
-  set entries [lsort -integer -index 1 $entries]
-  set half [expr {[llength $entries] / 2}]
-  set up [lsort -integer -index 2 [lrange $entries 0 [expr {$half - 1}]]]
-  set down [lsort -integer -decreasing -index 2 [lrange $entries $half end]]
-  return [concat $up $down]
-}
+# The sequence starts at the south-west corner, near the first scan ports.
+set die [$block getDieArea]
+set main [branch_order $main_groups [$die xMin] [$die yMin]]
+set separate [branch_order $separate_groups [$die xMin] [$die yMin]]
 
-set main [lsort -integer -index 1 $main]
-set strips {}
+set main_chains {}
 set strip_count [expr {$chain_count - 1}]
 set total [llength $main]
 for {set strip 0} {$strip < $strip_count} {incr strip} {
   set first [expr {$strip * $total / $strip_count}]
   set last [expr {($strip + 1) * $total / $strip_count - 1}]
-  lappend strips [u_order [lrange $main $first $last]]
+  set chain [lrange $main $first $last]
+  lappend main_chains [list [lindex $chain 0 1] $chain]
 }
+set main_chains [lsort -integer -index 0 $main_chains]
 
 # PORT PAIRS
-# The separate chain has its own pair; the strips take the others from west to east.
+# The separate chain has its own pair; the other chains take the rest by the x of their
+# first flop, from west to east.
 proc port_x {name} {
   set box [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBBox]
   return [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -201,9 +257,9 @@ set pairs [lsort -integer -index 1 $pairs]
 if {[llength $separate] == 0} {
   utl::error FLW 942 "No scan flop is clocked from $::env(SCAN_SEPARATE_CLOCK)"
 }
-set chains [dict create $separate_chain [u_order $separate]]
-foreach pair $pairs strip $strips {
-  dict set chains [lindex $pair 0] $strip
+set chains [dict create $separate_chain $separate]
+foreach pair $pairs piece $main_chains {
+  dict set chains [lindex $pair 0] [lindex $piece 1]
 }
 
 # STITCH
@@ -284,9 +340,18 @@ dict for {chain order} $chains {
     odb::dbNet_destroy $tied
   }
   $out connect [port_buffer $port_master $previous "scan_out_buffer_$chain"]
+  set crossings 0
+  set previous_branch ""
+  foreach entry $order {
+    set name [[lindex $entry 0] getName]
+    if {$previous_branch ne "" && $branch($name) ne $previous_branch} {
+      incr crossings
+    }
+    set previous_branch $branch($name)
+  }
   set kind [expr {$chain == $separate_chain ? $::env(SCAN_SEPARATE_CLOCK) : "main"}]
-  puts [format "Scan: chain %2d %-8s %5d flops, first %s, last %s" $chain $kind [llength $order] \
-    [[lindex $order 0 0] getName] [[lindex $order end 0] getName]]
+  puts [format "Scan: chain %2d %-8s %5d flops, %3d branch changes, first %s, last %s" $chain $kind \
+    [llength $order] $crossings [[lindex $order 0 0] getName] [[lindex $order end 0] getName]]
 }
 
 # The tie cells and buffers that held the scan outputs low now drive nothing.

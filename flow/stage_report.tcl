@@ -136,35 +136,61 @@ foreach clock [get_clocks *] {
   }
 }
 
-# HOLD CELLS AT THE MACRO INPUTS
-# Cells that hold repair put in the chains that end at SRAM input pins (named hold*).
+# HOLD CELLS BY KIND
+# Cells that hold repair put in the chains that end at SRAM inputs and at scan inputs (named
+# hold*); a cell in both counts as an SRAM one. The rest are other paths.
 proc is_hold_cell {inst} {
   string match hold* [$inst getName]
 }
-set counted {}
-set macro_nets 0
+
+proc hold_chain {iterm} {
+  set cells {}
+  set driver [[$iterm getNet] getFirstOutput]
+  while {$driver ne "NULL" && [is_hold_cell [$driver getInst]]} {
+    lappend cells [[$driver getInst] getName]
+    set next NULL
+    foreach input [[$driver getInst] getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+        set next [[$input getNet] getFirstOutput]
+      }
+    }
+    set driver $next
+  }
+  return $cells
+}
+
+set kind_of [dict create]
+set pins [dict create sram 0 scan 0]
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set kind sram
+  } elseif {[$master findMTerm SI] ne "NULL"} {
+    set kind scan
+  } else {
     continue
   }
   foreach iterm [$inst getITerms] {
-    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getMTerm] getName] eq "clk"} {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
       continue
     }
-    set driver [[$iterm getNet] getFirstOutput]
-    if {$driver ne "NULL" && [is_hold_cell [$driver getInst]]} {
-      incr macro_nets
+    set pin [[$iterm getMTerm] getName]
+    if {($kind eq "sram" && $pin eq "clk") || ($kind eq "scan" && $pin ne "SI")} {
+      continue
     }
-    while {$driver ne "NULL" && [is_hold_cell [$driver getInst]]} {
-      dict set counted [[$driver getInst] getName] 1
-      set next NULL
-      foreach input [[$driver getInst] getITerms] {
-        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-          set next [[$input getNet] getFirstOutput]
-        }
+    set cells [hold_chain $iterm]
+    if {[llength $cells] > 0} {
+      dict incr pins $kind
+    }
+    foreach cell $cells {
+      if {![dict exists $kind_of $cell] || $kind eq "sram"} {
+        dict set kind_of $cell $kind
       }
-      set driver $next
     }
   }
 }
-puts "Stage $stage: $hold_cells hold cells, [dict size $counted] of them before $macro_nets SRAM input pins"
+set sram_cells [llength [lsearch -all [dict values $kind_of] sram]]
+set scan_cells [llength [lsearch -all [dict values $kind_of] scan]]
+puts [format "Stage %s: %d hold cells, %d before %d SRAM input pins, %d before %d scan inputs, %d on other paths" \
+  $stage $hold_cells $sram_cells [dict get $pins sram] $scan_cells [dict get $pins scan] \
+  [expr {$hold_cells - $sram_cells - $scan_cells}]]
