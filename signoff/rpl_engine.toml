@@ -17,6 +17,25 @@ lef = [
   "build/platform/asap7_m7/lef/asap7sc7p5t_28_*_1x_220121a.lef",
 ]
 
+# CORNERS
+# The kit's extraction rules have ten levels against the seven of the trimmed LEF, and with them
+# the extractor takes the tables of M8 and M9 for wires on M3 to M6. Every corner reads the
+# trimmed rules that the stack trim writes.
+[[corner]]
+name = "SS"
+role = "slow"
+rcx = "build/platform/asap7_m7/rcx_patterns.rules"
+
+[[corner]]
+name = "TT"
+role = "typical"
+rcx = "build/platform/asap7_m7/rcx_patterns.rules"
+
+[[corner]]
+name = "FF"
+role = "fast"
+rcx = "build/platform/asap7_m7/rcx_patterns.rules"
+
 # MACROS
 # The kit's fakeram models OR each write into the old word, and fakeram7_128x64
 # ships an empty stub, so all three use our own models.
@@ -161,3 +180,33 @@ sources.VSS = [
 ]
 # END OF M7 FEED POINTS
 workload = "test=workload,seed=1"
+
+# PLANTED FAULTS
+# The commands keep make off the layout files, because the checked-out sources are newer than
+# the build and would start a rebuild.
+[[fault]]
+name = "wide_m7_straps"
+build = "/usr/bin/python3 tests/faults/widen_m7_straps.py"
+needs = ["build/pnr/final.def"]
+command = "make -o build/pnr/final.def -o build/pnr/final.gds layout-targets"
+says = "FAIL tracks M7"
+
+[[fault]]
+name = "m8_strap"
+build = "$PYTHON_EXE tests/faults/add_m8_strap.py"
+needs = ["build/pnr/final.gds"]
+command = "make -o build/pnr/final.def -o build/pnr/final.gds gds-layers"
+says = "FAIL gds_layers"
+
+[[fault]]
+name = "open_scan_input"
+build = "/usr/bin/python3 tests/faults/cut_scan_chain.py"
+needs = ["build/pnr/final.v"]
+command = "make -o build/pnr/final.def -o build/pnr/final.gds scan-shift"
+says = "SCAN FAIL"
+
+[[fault]]
+name = "dispatch_count_unreset"
+patch = "tests/faults/dispatch_count_unreset.patch"
+command = "make xcheck"
+says = "unknown value on dsp_valid"
