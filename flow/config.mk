@@ -63,7 +63,8 @@ export PRE_IO_PLACEMENT_TCL   = $(FLOW_DIR)/pins.tcl
 export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
+export SCAN_STITCH_TCL        = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL  = $(SCAN_STITCH_TCL)
 export FLOW_SDC_FILES         = $(SDC_FILE)
 
 export NUM_CORES ?= 8
@@ -75,7 +76,11 @@ export PRE_CTS_TCL            = $(FLOW_DIR)/cts_prepare.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_CLOCK_LAYER        = M5
-export HOLD_SLACK_MARGIN      = 10
+# Hold repair aims 15 ps ahead. On a 10 ps aim, r04 kept 8.4 ps by the router's extraction
+# and 6.3 ps by sign-off's at the fast corner, because routed clock nets move some branches.
+# The ECO after detailed routing pads the ends that routing left under the same aim.
+export HOLD_SLACK_MARGIN      = 15
+export ECO_HOLD_MARGIN        = 15
 export HOLD_DELAY_CELLS       = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 export SRAM_CLOCK_BUFFER      = BUFx6f_ASAP7_75t_L
 

@@ -1,9 +1,14 @@
-# SCAN CHAINS BY CLOCK GATE
+# SCAN CHAINS BY CLOCK BRANCH
 # Flops are grouped by the clock gate that drives them, or by the port for flops with none,
 # so that consecutive flops of a chain share a branch of the tree. A chain that crosses
 # branches sees their difference in insertion delay as hold skew on each crossing. The flops
 # of SCAN_SEPARATE_CLOCK get a chain of their own; the others form one sequence, cut into
-# chains of equal length.
+# chains of equal length. The chains are stitched after global placement and stitched again
+# once the tree stands (scan_stage tree), when each branch is ordered by the tree's leaf
+# buffers too.
+if {![info exists scan_stage]} {
+  set scan_stage place
+}
 set block [ord::get_db_block]
 set chain_count $::env(SCAN_CHAINS)
 
@@ -67,7 +72,7 @@ foreach clock_port $::env(SCAN_CLOCK_PORTS) {
 
 # SYNCHRONISER FIRST STAGES
 # A scan flop whose D comes from a flop of another domain and whose output feeds one flop
-# alone, of its own domain; buffers and inverters count as wire.
+# alone, of its own domain; buffers and inverters count as wire, and scan inputs do not count.
 proc flop_driver {net} {
   for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
     set driver NULL
@@ -112,7 +117,9 @@ proc flop_loads {net} {
         continue
       }
       set inst [$iterm getInst]
-      if {[is_buffer [$inst getMaster]]} {
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        continue
+      } elseif {[is_buffer [$inst getMaster]]} {
         lappend queue [output_net $inst]
       } else {
         lappend loads $inst
@@ -151,8 +158,9 @@ foreach name $first_stages {
 }
 
 # ORDER
-# Branches are taken nearest first from where the last one ended, and the flops of a branch
-# nearest first from where the chain entered it.
+# Groups are taken nearest first from where the last one ended, and the flops of a group
+# nearest first from where the chain entered it. After the tree, a branch's flops are grouped
+# again by the leaf buffer that clocks them.
 proc centre {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -173,20 +181,24 @@ proc nearest {entries x y} {
   return $best
 }
 
-proc branch_order {groups x y} {
+# Returns the ordered entries and the point where the order ends.
+proc group_order {groups x y inner_key} {
+  set centres [dict create]
+  dict for {name entries} $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach entry $entries {
+      incr sum_x [lindex $entry 1]
+      incr sum_y [lindex $entry 2]
+    }
+    dict set centres $name [list [expr {$sum_x / [llength $entries]}] [expr {$sum_y / [llength $entries]}]]
+  }
   set order {}
   while {[dict size $groups] > 0} {
     set best ""
     set best_distance -1
-    dict for {name entries} $groups {
-      set count [llength $entries]
-      set sum_x 0
-      set sum_y 0
-      foreach entry $entries {
-        incr sum_x [lindex $entry 1]
-        incr sum_y [lindex $entry 2]
-      }
-      set distance [expr {abs($sum_x / $count - $x) + abs($sum_y / $count - $y)}]
+    dict for {name centre} $centres {
+      set distance [expr {abs([lindex $centre 0] - $x) + abs([lindex $centre 1] - $y)}]
       if {$best_distance < 0 || $distance < $best_distance} {
         set best $name
         set best_distance $distance
@@ -194,6 +206,16 @@ proc branch_order {groups x y} {
     }
     set entries [dict get $groups $best]
     dict unset groups $best
+    dict unset centres $best
+    if {$inner_key ne ""} {
+      set inner [dict create]
+      foreach entry $entries {
+        dict lappend inner [lindex $entry $inner_key] $entry
+      }
+      lassign [group_order $inner $x $y ""] part x y
+      lappend order {*}$part
+      continue
+    }
     while {[llength $entries] > 0} {
       set index [nearest $entries $x $y]
       set entry [lindex $entries $index]
@@ -203,14 +225,19 @@ proc branch_order {groups x y} {
       set y [lindex $entry 2]
     }
   }
-  return $order
+  return [list $order $x $y]
+}
+
+proc clock_driver {inst} {
+  set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+  return [expr {$driver eq "NULL" ? "port" : [[$driver getInst] getName]}]
 }
 
 set separate_groups [dict create]
 set main_groups [dict create]
 foreach inst $flops {
   lassign [centre $inst] x y
-  set entry [list $inst $x $y]
+  set entry [list $inst $x $y [clock_driver $inst]]
   set name [$inst getName]
   if {$domain($name) eq $::env(SCAN_SEPARATE_CLOCK)} {
     dict lappend separate_groups $branch($name) $entry
@@ -223,8 +250,9 @@ puts "Scan: [dict size $main_groups] clock branches in the main chains,\
 
 # The sequence starts at the south-west corner, near the first scan ports.
 set die [$block getDieArea]
-set main [branch_order $main_groups [$die xMin] [$die yMin]]
-set separate [branch_order $separate_groups [$die xMin] [$die yMin]]
+set leaf_key [expr {$scan_stage eq "tree" ? 3 : ""}]
+set main [lindex [group_order $main_groups [$die xMin] [$die yMin] $leaf_key] 0]
+set separate [lindex [group_order $separate_groups [$die xMin] [$die yMin] $leaf_key] 0]
 
 set main_chains {}
 set strip_count [expr {$chain_count - 1}]
@@ -264,39 +292,102 @@ foreach pair $pairs piece $main_chains {
 
 # STITCH
 # Placement buffered the ports before the chains existed, so the scan ports get the buffer that
-# the other outputs have, unplaced until the incremental placement below.
-set port_master NULL
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {[$bterm getIoType] ne "OUTPUT" || [string match scan_out* [$bterm getName]] || $net eq "NULL"} {
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-      set port_master [[$iterm getInst] getMaster]
-    }
-  }
-  if {$port_master ne "NULL"} {
-    break
-  }
-}
-if {$port_master eq "NULL"} {
-  utl::error FLW 943 "No output port has a buffer to copy for the scan ports"
-}
-
-# Returns the net that a new buffer drives from the given one.
-proc port_buffer {master net name} {
-  set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block $master $name]
-  set driven [odb::dbNet_create $block "${name}_net"]
-  foreach mterm [$master getMTerms] {
-    if {[$mterm getSigType] ne "SIGNAL"} {
+# the other outputs have, unplaced until the incremental placement below. After the tree the
+# port buffers stay and every scan input is joined again.
+if {$scan_stage eq "place"} {
+  set port_master NULL
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "OUTPUT" || [string match scan_out* [$bterm getName]] || $net eq "NULL"} {
       continue
     }
-    set iterm [$buffer findITerm [$mterm getName]]
-    $iterm connect [expr {[$mterm getIoType] eq "INPUT" ? $net : $driven}]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set port_master [[$iterm getInst] getMaster]
+      }
+    }
+    if {$port_master ne "NULL"} {
+      break
+    }
   }
-  return $driven
+  if {$port_master eq "NULL"} {
+    utl::error FLW 943 "No output port has a buffer to copy for the scan ports"
+  }
+
+  # Returns the net that a new buffer drives from the given one.
+  proc port_buffer {master net name} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block $master $name]
+    set driven [odb::dbNet_create $block "${name}_net"]
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set iterm [$buffer findITerm [$mterm getName]]
+      $iterm connect [expr {[$mterm getIoType] eq "INPUT" ? $net : $driven}]
+    }
+    return $driven
+  }
+} else {
+  # The net that feeds a chain's first scan input, and the pin or port on its last flop's
+  # output, are found through the buffers that placement and repair left between them and the
+  # ports.
+  proc buffer_input_net {inst} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+        return [$iterm getNet]
+      }
+    }
+    return NULL
+  }
+
+  proc source_port {net} {
+    while {$net ne "NULL"} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        set ports [$net getBTerms]
+        return [expr {[llength $ports] ? [[lindex $ports 0] getName] : ""}]
+      }
+      if {![is_buffer [[$driver getInst] getMaster]]} {
+        return ""
+      }
+      set net [buffer_input_net [$driver getInst]]
+    }
+    return ""
+  }
+
+  set chain_input [dict create]
+  foreach inst $flops {
+    set net [[$inst findITerm SI] getNet]
+    if {$net ne "NULL" && [regexp {^scan_in\[(\d+)\]$} [source_port $net] -> chain]} {
+      dict set chain_input $chain $net
+    }
+  }
+  set chain_output [dict create]
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    set tail $port
+    set net [$port getNet]
+    while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+      set driver [[$net getFirstOutput] getInst]
+      if {![is_buffer [$driver getMaster]]} {
+        break
+      }
+      foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+          set tail $iterm
+        }
+      }
+      set net [$tail getNet]
+    }
+    dict set chain_output $chain $tail
+  }
+  if {[dict size $chain_input] != $chain_count || [dict size $chain_output] != $chain_count} {
+    utl::error FLW 944 "Found the ends of [dict size $chain_input] and [dict size $chain_output] of $chain_count scan chains"
+  }
+  foreach inst $flops {
+    [$inst findITerm SI] disconnect
+  }
 }
 
 proc ends_on_first_stage {order first_stages} {
@@ -316,11 +407,15 @@ dict for {chain order} $chains {
   }
 
   # Registers kept for their names may leave QN unread, and a scan port may have no net yet.
-  set in [$block findBTerm "scan_in\[$chain\]"]
-  if {[$in getNet] eq "NULL"} {
-    $in connect [odb::dbNet_create $block "scan_in_$chain"]
+  if {$scan_stage eq "place"} {
+    set in [$block findBTerm "scan_in\[$chain\]"]
+    if {[$in getNet] eq "NULL"} {
+      $in connect [odb::dbNet_create $block "scan_in_$chain"]
+    }
+    set previous [port_buffer $port_master [$in getNet] "scan_in_buffer_$chain"]
+  } else {
+    set previous [dict get $chain_input $chain]
   }
-  set previous [port_buffer $port_master [$in getNet] "scan_in_buffer_$chain"]
   foreach entry $order {
     set inst [lindex $entry 0]
     [$inst findITerm SI] connect $previous
@@ -330,32 +425,48 @@ dict for {chain order} $chains {
     }
     set previous [$output getNet]
   }
-  set out [$block findBTerm "scan_out\[$chain\]"]
-  set tied [$out getNet]
-  $out disconnect
-  if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0} {
-    foreach iterm [$tied getITerms] {
-      $iterm disconnect
+  if {$scan_stage eq "place"} {
+    set out [$block findBTerm "scan_out\[$chain\]"]
+    set tied [$out getNet]
+    $out disconnect
+    if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0} {
+      foreach iterm [$tied getITerms] {
+        $iterm disconnect
+      }
+      odb::dbNet_destroy $tied
     }
-    odb::dbNet_destroy $tied
+    $out connect [port_buffer $port_master $previous "scan_out_buffer_$chain"]
+  } else {
+    set tail [dict get $chain_output $chain]
+    $tail disconnect
+    $tail connect $previous
   }
-  $out connect [port_buffer $port_master $previous "scan_out_buffer_$chain"]
   set crossings 0
+  set leaf_changes 0
   set previous_branch ""
+  set previous_leaf ""
   foreach entry $order {
     set name [[lindex $entry 0] getName]
     if {$previous_branch ne "" && $branch($name) ne $previous_branch} {
       incr crossings
     }
+    if {$previous_leaf ne "" && [lindex $entry 3] ne $previous_leaf} {
+      incr leaf_changes
+    }
     set previous_branch $branch($name)
+    set previous_leaf [lindex $entry 3]
   }
   set kind [expr {$chain == $separate_chain ? $::env(SCAN_SEPARATE_CLOCK) : "main"}]
-  puts [format "Scan: chain %2d %-8s %5d flops, %3d branch changes, first %s, last %s" $chain $kind \
-    [llength $order] $crossings [[lindex $order 0 0] getName] [[lindex $order end 0] getName]]
+  puts [format "Scan: %s, chain %2d %-8s %5d flops, %3d branch changes, %4d clock driver changes, first %s, last %s" \
+    $scan_stage $chain $kind [llength $order] $crossings $leaf_changes [[lindex $order 0 0] getName] \
+    [[lindex $order end 0] getName]]
 }
 
-# The tie cells and buffers that held the scan outputs low now drive nothing.
+# The tie cells and buffers that held the scan outputs low, and after the tree the buffers that
+# placement put on the old scan connections, now drive nothing.
 eliminate_dead_logic
 global_connect
 
-global_placement -incremental -timing_driven -density [place_density_with_lb_addon]
+if {$scan_stage eq "place"} {
+  global_placement -incremental -timing_driven -density [place_density_with_lb_addon]
+}
