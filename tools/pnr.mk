@@ -113,14 +113,21 @@ $(PNR_DIR)/global_route.odb: $(PNR_DIR)/cts.odb
 	  [ -z "$$over" ] || echo "$$over" | grep -q 'all have free tracks'
 	$(call pnr_stage_report,global_route)
 
-# DETAILED ROUTE AND FILL
+# DETAILED ROUTE, HOLD ECO AND FILL
+# The hold ECO reads the routed database and writes it back before fill.
 route: $(PNR_DIR)/routed.odb
 
-$(PNR_DIR)/routed.odb: $(PNR_DIR)/global_route.odb
-	$(PNR_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc NUM_CORES=$(PNR_ROUTE_THREADS) \
-	  > $(PNR_DIR)/route.log 2>&1 || $(call pnr_log_tail,$(PNR_DIR)/route.log)
+$(PNR_DIR)/routed.odb: $(PNR_DIR)/global_route.odb flow/route_eco.tcl
+	$(PNR_MAKE) do-5_2_route NUM_CORES=$(PNR_ROUTE_THREADS) > $(PNR_DIR)/route.log 2>&1 \
+	  || $(call pnr_log_tail,$(PNR_DIR)/route.log)
 	grep -E 'Number of violations' $(PNR_DIR)/route.log | tail -n 1
 	! grep -m 5 -A 2 'violation type' $(PNR_REPORTS)/5_route_drc.rpt
+	$(PNR_MAKE) run RUN_SCRIPT=$(abspath flow/route_eco.tcl) ECO_OUTPUT=5_2_route.odb NUM_CORES=$(PNR_ROUTE_THREADS) \
+	  > $(PNR_DIR)/route_eco.log 2>&1 || $(call pnr_log_tail,$(PNR_DIR)/route_eco.log)
+	grep -E '^Route ECO:|Number of violations' $(PNR_DIR)/route_eco.log | tail -n 8
+	! grep -m 5 -A 2 'violation type' $(PNR_REPORTS)/5_route_eco_drc.rpt
+	$(PNR_MAKE) do-5_3_fillcell do-5_route do-5_route.sdc > $(PNR_DIR)/fill.log 2>&1 \
+	  || $(call pnr_log_tail,$(PNR_DIR)/fill.log)
 	$(call pnr_stage_report,routed)
 
 # FINAL FILES AND GDS
