@@ -48,7 +48,7 @@ def write_models(platform, out):
 def chain_lengths(record):
     lengths = {}
     for line in record.read_text().splitlines():
-        match = re.search(r"Scan: chain\s+(\d+)\s+\S+\s+(\d+) flops", line)
+        match = re.search(r"Scan: (?:\w+, )?chain\s+(\d+)\s+\S+\s+(\d+) flops", line)
         if match:
             lengths[int(match.group(1))] = int(match.group(2))
     if sorted(lengths) != list(range(CHAINS)):
@@ -65,7 +65,9 @@ def prepare(args):
         "localparam int CHAIN_LENGTH [16] = '{" + ", ".join(str(length) for length in lengths) + "};\n")
     files = [str(cells.resolve())] + [str(pathlib.Path(model).resolve()) for model in args.models]
     files += [str(pathlib.Path(args.netlist).resolve()), str(pathlib.Path(args.bench).resolve())]
-    (out / "files.f").write_text(f"+incdir+{out.resolve()}\n" + "\n".join(files) + "\n")
+    # Shifting drives the macros from random register contents, so the bench's slot check on the
+    # descriptor macros is left out.
+    (out / "files.f").write_text(f"+incdir+{out.resolve()}\n+define+RPL_NO_SLOT_CHECK\n" + "\n".join(files) + "\n")
     print(f"scan shift: {sum(lengths)} flops in {CHAINS} chains, {min(lengths)} to {max(lengths)} long")
 
 
@@ -90,7 +92,7 @@ def main():
     commands = parser.add_subparsers(dest="command", required=True)
     setup = commands.add_parser("prepare")
     setup.add_argument("--netlist", required=True)
-    setup.add_argument("--chains", required=True, help="log with the stitcher's 'Scan: chain' lines")
+    setup.add_argument("--chains", required=True, help="log with the stitcher's last 'Scan: ... chain' lines")
     setup.add_argument("--platform", required=True)
     setup.add_argument("--bench", required=True)
     setup.add_argument("--models", nargs="*", default=[])
