@@ -86,11 +86,11 @@ tool-check:
 
 # SCAN SHIFT
 # The simulator runs the netlist without timing from X, on the kit's cell models, which the
-# script copies under the LVT and SLVT names. The chain lengths come from the stitcher's record
-# in the placement log.
+# script copies under the LVT and SLVT names. The chain lengths come from the stitcher's last record,
+# made after the clock tree.
 SCAN_DIR          ?= $(BUILD)/scan
 SCAN_NETLIST      ?= $(PNR_DIR)/final.v
-SCAN_CHAIN_RECORD ?= $(PNR_DIR)/place.log
+SCAN_CHAIN_RECORD ?= $(PNR_DIR)/cts.log
 
 scan-shift-run:
 	rm -rf $(SCAN_DIR)
