@@ -64,7 +64,7 @@ $(PNR_DIR)/placed.def: $(PNR_DIR)/floorplan.def
 	$(PNR_MAKE) clean_place place > $(PNR_DIR)/place.log 2>&1 || $(call pnr_log_tail,$(PNR_DIR)/place.log)
 	$(PNR_MAKE) run RUN_SCRIPT=$(abspath flow/export.tcl) EXPORT_STAGE=place \
 	  > $(PNR_DIR)/place_export.log 2>&1 || $(call pnr_log_tail,$(PNR_DIR)/place_export.log)
-	grep -E '^(Scan: chain|Placed:)' $(PNR_DIR)/place.log $(PNR_DIR)/place_export.log | cut -d: -f2- | head -n 40
+	grep -E '^(Scan: place, chain|Placed:)' $(PNR_DIR)/place.log $(PNR_DIR)/place_export.log | cut -d: -f2- | head -n 40
 	$(PNR_MAKE) run RUN_SCRIPT=$(abspath flow/place_checks.tcl) \
 	  > $(PNR_DIR)/place_checks.log 2>&1 || $(call pnr_log_tail,$(PNR_DIR)/place_checks.log)
 	grep -E '^Check:' $(PNR_DIR)/place_checks.log
