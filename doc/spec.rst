@@ -657,9 +657,14 @@ clocked by ``reg_clk``. Chains 0 to 14 share the ``core_clk`` flops, about 780
 each at B = 2 (estimate from the 11,708 flops of the second synthesis), which
 sets the shift length. The scan ports stand in the RTL
 with ``scan_out`` tied low. The flow swaps the flops for scan flops after the
-floorplan and stitches the chains by location after the first global
-placement. No chain ends on the first flop of a synchroniser. The macros are
-not in the chains.
+floorplan and stitches the chains after the first global placement. The flops
+are grouped by the clock gate that drives them, the groups are joined nearest
+first and the one sequence is cut into chains of equal length, so that
+consecutive flops share a branch of the clock tree. Once the tree stands the
+chains are stitched again, with each branch ordered by the leaf buffers that
+clock its flops. A chain that crossed branches at every step would see their
+difference in insertion delay as hold skew at every scan input. No chain ends
+on the first flop of a synchroniser. The macros are not in the chains.
 
 Clock gates are ``rpl_clock_gate`` wrappers around ICGx1_ASAP7_75t_L, one for
 each register group with an enable, that is each ROB entry, each bypass entry,
@@ -880,8 +885,12 @@ of which selects the state, SA and sequence echo of one of 128 entries.
 
 At placement (run p08, B = 2) the worst setup slack is +112.6 ps at SS with
 ideal clocks, TNS 0, hold +11.8 ps with ideal clocks, and SLVT is 1.0% of the
-cells. The hold cell count at the macro inputs is not known yet, because no
-recorded run has reached the clock tree and hold repair.
+cells. The routed layout (run r08) has 54 hold cells before the macro inputs
+against the 1,400 of the estimate, because each SRAM clock pin hangs on a buffer
+of its own that the tree balances with the registers, so the macros are clocked
+16 to 36 ps ahead of the registers' mean at SS, and because most macro input
+nets have logic between the flop and the pin. Only direct register-to-pin nets
+need padding.
 
 Protocol models
 ===============

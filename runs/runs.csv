@@ -12,3 +12,8 @@ r02a,pipelined RTL (66008 cells),route,65.4,0,10.0,511 tracks on 497 edges over 
 r02b,pipelined RTL (66008 cells),route,104.7,0,3.2,5832 tracks on 5675 edges over adjusted capacity; none over physical,0,13409.4,60.9,estimates from layer values put the clock 40 to 60 ps late; the extraction rules now feed the estimates
 r03,pipelined RTL (66008 cells),route,71.4,0,6.1,7397 tracks on 7055 edges over adjusted capacity; none over physical,0,13164.3,60.5,layout kept; sign-off at SS +102.5 ps setup and +3.9 ps hold at FF
 s01,pipelined RTL (66008 cells),sign-off,102.5,0,3.9,none over physical,0,13166,61.0,SIGNOFF PASS in both modes at SS TT FF; workload named with its seed
+x01,pipelined RTL (66008 cells),extraction,,,,,,,,sign-off read the kit's ten-level RC rules on the seven-layer LEF (5.5% low); every corner now names the trimmed rules
+r04,pipelined RTL (66008 cells),route,105.6,0,8.4,5229 tracks on 5118 edges over adjusted capacity; none over physical,0,12749.4,59.9,chains by clock gate branch: scan hold cells 6487 to 358; FF hold limited by SRAM clocks 35 ps late and leaf skew
+r05,pipelined RTL (66008 cells),route,57.3,0,8.5,not kept,0,12750.6,59.9,SRAM clock pins on their own buffers: SRAM hold cells 249 to 55; a 15 ps aim quadruples scan hold cells
+r06,pipelined RTL (66008 cells),route,96.3,0,5.9,not kept,0,12839.3,60.0,a 15 ps aim alone leaves FF hold at +5.9 ps (control run)
+r07,pipelined RTL (66008 cells),route,105.1,0,9.5,5590 tracks on 5473 edges over adjusted capacity; none over physical,0,12739.2,59.9,chains ordered by leaf after the tree: scan hold cells 1435 to 1011; ECO on the routed database takes FF hold to +15.0 ps with 65 cells
