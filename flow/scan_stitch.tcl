@@ -368,9 +368,11 @@ if {$scan_stage eq "place"} {
     set port [$block findBTerm "scan_out\[$chain\]"]
     set tail $port
     set net [$port getNet]
+    # A buffer that also feeds logic stays where it is: the port's branch leaves it.
     while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
       set driver [[$net getFirstOutput] getInst]
-      if {![is_buffer [$driver getMaster]]} {
+      set sinks [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+      if {![is_buffer [$driver getMaster]] || $sinks != 1} {
         break
       }
       foreach iterm [$driver getITerms] {
