@@ -87,7 +87,8 @@ PNR_CTS_ARGS = -repair_clock_nets -max_slew 50 -max_skew 30
 
 cts: $(PNR_DIR)/cts.odb
 
-$(PNR_DIR)/cts.odb: $(PNR_DIR)/placed.def flow/cts_prepare.tcl flow/cts_repair.tcl flow/stage_report.tcl
+$(PNR_DIR)/cts.odb: $(PNR_DIR)/placed.def flow/cts_prepare.tcl flow/cts_repair.tcl flow/scan_stitch.tcl \
+    flow/stage_report.tcl
 	$(PNR_MAKE) clean_cts do-cts CTS_ARGS='$(PNR_CTS_ARGS)' > $(PNR_DIR)/cts.log 2>&1 \
 	  || $(call pnr_log_tail,$(PNR_DIR)/cts.log)
 	$(call pnr_stage_report,cts)
