@@ -22,6 +22,16 @@ proc hold_summary {label} {
 }
 
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+
+# PORT BUDGETS
+# The constraints are read again on the routed layout, so that the port delays count from the
+# register clock pin nearest the mean arrival as routed, as sign-off picks it. The pin chosen
+# at the tree stage came 7 ps apart at FF on r09, which left pd_data hold at +7.8 ps.
+set ::clock_tree_built 1
+foreach sdc $::env(FLOW_SDC_FILES) {
+  source $sdc
+}
+set_propagated_clock [all_clocks]
 hold_summary before
 set cells_before [llength [[ord::get_db_block] getInsts]]
 
