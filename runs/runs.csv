@@ -17,3 +17,8 @@ r04,pipelined RTL (66008 cells),route,105.6,0,8.4,5229 tracks on 5118 edges over
 r05,pipelined RTL (66008 cells),route,57.3,0,8.5,not kept,0,12750.6,59.9,SRAM clock pins on their own buffers: SRAM hold cells 249 to 55; a 15 ps aim quadruples scan hold cells
 r06,pipelined RTL (66008 cells),route,96.3,0,5.9,not kept,0,12839.3,60.0,a 15 ps aim alone leaves FF hold at +5.9 ps (control run)
 r07,pipelined RTL (66008 cells),route,105.1,0,9.5,5590 tracks on 5473 edges over adjusted capacity; none over physical,0,12739.2,59.9,chains ordered by leaf after the tree: scan hold cells 1435 to 1011; ECO on the routed database takes FF hold to +15.0 ps with 65 cells
+r08,pipelined RTL (66008 cells),route,105.1,0,15.0,5590 tracks on 5473 edges over adjusted capacity; none over physical,0,12743.0,59.9,hold ECO after routing: 65 cells; the second stitch rewired a shared inverter (found by s02)
+s02,pipelined RTL (66008 cells),sign-off (stopped),,,,,,,,final netlist unequal to synthesis (cd_data[57] and 91 registers); gate simulation hangs
+r09,pipelined RTL (66008 cells),route,52.6,0,15.0,7180 tracks on 7032 edges over adjusted capacity; none over physical,0,12623.1,59.7,chain ends move only their own branch; equivalent to the RTL
+s03,pipelined RTL (66008 cells),sign-off,68.8,0,7.8,none over physical,0,12625,60.3,SIGNOFF PASS with faults 4 of 4; recorded; port budgets picked 7 ps apart at FF by flow and sign-off
+r10,pipelined RTL (66008 cells),route,52.6,0,15.0,7180 tracks on 7032 edges over adjusted capacity; none over physical,0,12624.1,59.7,ECO reads the port budgets on the routed layout: 80 cells
