@@ -20,5 +20,5 @@ r07,pipelined RTL (66008 cells),route,105.1,0,9.5,5590 tracks on 5473 edges over
 r08,pipelined RTL (66008 cells),route,105.1,0,15.0,5590 tracks on 5473 edges over adjusted capacity; none over physical,0,12743.0,59.9,hold ECO after routing: 65 cells; the second stitch rewired a shared inverter (found by s02)
 s02,pipelined RTL (66008 cells),sign-off (stopped),,,,,,,,final netlist unequal to synthesis (cd_data[57] and 91 registers); gate simulation hangs
 r09,pipelined RTL (66008 cells),route,52.6,0,15.0,7180 tracks on 7032 edges over adjusted capacity; none over physical,0,12623.1,59.7,chain ends move only their own branch; equivalent to the RTL
-s03,pipelined RTL (66008 cells),sign-off,68.8,0,7.8,none over physical,0,12625,60.3,SIGNOFF PASS with faults 4 of 4; recorded; port budgets picked 7 ps apart at FF by flow and sign-off
+s03,pipelined RTL (66008 cells),sign-off,68.8,0,7.8,none over physical,0,12625,,SIGNOFF PASS with faults 4 of 4; recorded; port budgets picked 7 ps apart at FF by flow and sign-off
 r10,pipelined RTL (66008 cells),route,52.6,0,15.0,7180 tracks on 7032 edges over adjusted capacity; none over physical,0,12624.1,59.7,ECO reads the port budgets on the routed layout: 80 cells
