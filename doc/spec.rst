@@ -895,52 +895,336 @@ need padding.
 Protocol models
 ===============
 
-The pre-check, ROB and commit protocol was model-checked before the RTL was
-written, with one model of the messages and one of the pipeline cycle by
-cycle. The models, their sizes, their runs and what they leave out are
-described in the protocol models document. They forced the following
-decisions, which the sections above state.
+Two Murphi models check the ordering and replay rules of the engine as built.
+The message model follows every packet as a series of steps between the
+parser, the pre-check, the lanes, the commit and the register port, in every
+order that the rules allow. The pipeline model steps the same rules one
+``core_clk`` cycle at a time, with the registers, tables, stalls and bypasses
+of the RTL. ``make model`` runs both through ``model/murphi/run.sh``, which
+generates each verifier with rumur, compiles it with ``cc -O2 -mcx16`` and runs
+it on four threads. It is not part of CI. The script fails when rumur or the
+compiler is missing, when a verifier reports an error, and when the runs of
+one model take more than five minutes.
 
-* A bypass entry is needed through the C2 of the last commit that read the
-  commit copy before the owner's Cw, and no longer. The plan's hold,
-  through the C2 of the commit after Cw, refuses every third back-to-back
-  commit at B = 2 (two commits in six cycles, 283 Mpps).
-* A macro read in the read slot right after a write slot returns the written
-  data. The SRAM wrappers must keep this.
-* The P1 compare uses the pending flags as registered at the start of the
-  cycle and compares directly with the descriptor in P3.
-* An SA init clears the pending flag of every packet that it flushes at once,
-  wins over a flag set in the same cycle, and a flushed descriptor in P3 never
-  matches. Otherwise the first packets after the init are DUPLICATE of packets
-  from before it.
-* A flushed packet that was dispatched waits for its lane result before its
-  release.
-* A reject's commit can start in the read slot after its P4.
+Both models work at the smallest size at which requests collide.
+
+======================  ============================  ==================================
+item                    message model                 pipeline model
+======================  ============================  ==================================
+SAs                     2 (symmetric)                 2 (symmetric)
+ROB                     3 entries                     3 entries
+window                  4 bits                        4 bits
+low sequence number     3 bits                        3 bits
+ESN                     0 to 15 (high half 0 or 1)    0 to 15 (high half 0 or 1)
+sequence numbers        0, 1, 5, 6, or all 8          0, 1, 5, 6, or 0 and 1
+bypass entries          implied by the commit queue   B = 2, also 3 and 4 (and 1)
+release queue           3 packets                     B + 1 slots
+packets per run         3 or 4                        3 or 4
+SA inits per run        0 or 1                        0 or 1
+lane faults per run     0 or 1                        0 or 1
+port stalls per run     any delay before a release    one low period of ``dsp_ready``
+                                                      or of ``cd_ready``
+======================  ============================  ==================================
+
+With a window of 4 and a low half of 8, the ESN inference meets every case of
+the full design: a packet in the window, ahead of it, ahead by the window or
+more, wrapping into the next high half, and too old with a high half that
+would underflow. The four offered sequence numbers reach each of these within
+three packets. Packets whose ESN would exceed 15 are discarded by an
+``assume``.
+
+Message model
+-------------
+
+``rpl_messages.m`` keeps both window copies as one store, because every write
+goes to both in the same slot. One step takes a descriptor from ``pd_*`` to
+P4: ESN inference from the stored top, window test, pending search, allocation,
+and a dispatch or a reject. A descriptor of an SA whose init lies between its
+C0 and its Cw is flushed and not dispatched. A lane can return a job at any
+later time.
+
+A commit takes three steps in order. The start re-tests the head against the
+newest window of its SA, which is the last result not yet written, else the
+store. The write updates the store, and the release frees the tag and its
+pending flag. Up to three commits, an init included, lie between start and
+write, and up to three packets between start and release. A delay between
+write and release stands for ``cd_ready`` held low. An SA init is one step. It
+flushes every packet of its SA, those whose commit has started included, and
+puts a pseudo-commit with a zero window into the commit queue.
+
+One lane fault can be injected in a run: a second result for a dispatched
+packet (which can also be two results for one tag in one cycle), a result for
+a reject, or a result with a wrong echo. A message that its receiver does not
+expect stops the check. Examples are a write or a release for an entry that is
+not committing, an init write with no init running, and a result that finds
+its entry not waiting when no fault was injected.
+
+Pipeline model
+--------------
+
+``rpl_pipeline.m`` has one rule per cycle, whose inputs are the parser's offer
+and one lane result. Between two edges a second lane can inject a duplicate
+result, a register write can request an SA init, and ``dsp_ready`` and
+``cd_ready`` can fall or rise. The model holds:
+
+* the slot phase and both window copies,
+* P0 with its flush flag, P1 to P4, and the dispatch queue of two words with
+  its credit test,
+* the ROB entries (state, pending flag, flushed flag, SA, sequence number,
+  verdict) with the tail, commit-start and free pointers,
+* the result registers of I1, I2 and I3, with the write of I3 seen by I2,
+* the commit stages C1 to Cw, the bypass entries with their fill pointer, and
+  the release queue,
+* the init request and its pseudo-commit.
+
+The rules are those of the RTL. The pending search of P1 sees the flags as they
+stand in that cycle and compares directly with the descriptor in P3, which
+counts only if it passes. A flag is set in P4 and cleared by the packet's own
+release or by an init that flushes it. Only fills (ICV passes and inits) take a
+bypass entry, in turn at C0. C3 loads the entry and clears every other entry of
+the SA, C1 searches the valid entries and the fill that C3 makes in the same
+cycle, C2 takes the hit or the gathered window, and Cw writes both copies from
+the entry. A commit starts only with a free release slot, and at B = 1 fills
+are spaced four cycles apart. The init starts in the next read slot ahead of
+the head. It flushes its SA in the ROB, in P0 and in P3 at its C0, and in every
+P1 from its C0 to its Cw. Stage positions and slots are checked by assertions
+(C2 only in a read slot, Cw only in a write slot, and so on).
+
+Properties
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 55 15
+
+   * - property
+     - how it is checked
+     - models
+   * - no ESN of an SA accepted twice between inits
+     - after a PASS the verifier may watch that SA and ESN, and a second PASS
+       before an init of the SA fails
+     - both
+   * - commit uses the newest window
+     - a reference window per SA, updated in commit order, must equal the
+       window that a fill re-tests
+     - both
+   * - store matches the commits
+     - with no write of an SA in flight, the store equals the reference, and
+       the two copies agree at every edge
+     - both, copies in pipeline
+   * - release in arrival order, each packet once
+     - each packet carries the number of older unreleased packets, which must
+       be zero at its release
+     - both
+   * - one cipher job per sequence number
+     - no dispatch while another unreleased, dispatched and unflushed packet
+       has the same SA and sequence number
+     - both
+   * - DUPLICATE only against a live packet
+     - a DUPLICATE verdict needs a matching packet that passed and is not
+       flushed
+     - both
+   * - SA init flushes what the interface allows
+     - the packets of the SA form, in arrival order, one run judged on the old
+       window, one released as SA_INIT and one judged on the new window. A fill
+       is re-tested on the same side of the init as its pre-check read. In the
+       pipeline model a packet accepted after the init's Cw is in the third
+       run, and one accepted before the request and released after Cw is not
+     - both
+   * - tags
+     - at most 3 packets (the ROB size) between acceptance and release, and a
+       pending flag only on an unreleased packet that passed
+     - both
+   * - lane results
+     - RESULT_ERROR and RESULT_CONFLICT only after a lane fault
+     - both
+   * - no deadlock
+     - in the message model every state has a rule to fire unless it is
+       drained with every budget spent. In the pipeline model no more than one
+       cycle passes in which nothing moves, while no lane job, dispatch word or
+       ``cd_ready`` stall is outside
+     - both
+   * - full rate
+     - a complete head is refused a start in a read slot only by a waiting
+       init, or by a full release queue after a ``cd_ready`` stall. An init
+       waits at most one cycle
+     - pipeline
+
+The message model has no cycle other than the idle loop of a drained engine,
+because every step spends a budget or moves a packet on. Its deadlock check
+therefore also shows that every run drains. In the pipeline model the idle
+limit is tight: a limit of one cycle fails on a descriptor accepted in a read
+slot, which waits one cycle for P1.
+
+Runs
+----
+
+The runs ``messages`` and ``pipeline`` check five settings each in one
+verifier, with one start state per setting, so that each model is built once
+for them. The figures are from ``make model`` on the build machine while other
+jobs kept its load at about 20. A build (rumur and the C compiler) took 13 s
+for the message model and 17 to 22 s for each pipeline run, which brings the
+totals to 135 s and 213 s against the limit of 300 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 15 15
+
+   * - run
+     - settings
+     - states
+     - seconds
+   * - messages
+     - 4 packets and an init (sequence numbers 0, 1, 5, 6), 3 packets and an
+       init (all 8), 4 packets (all 8), 3 packets, an init and a lane fault
+       (0, 1, 5, 6), 3 packets and a lane fault (all 8)
+     - 17,256,987
+     - 122
+   * - pipeline
+     - B = 2: 3 packets and an init, 4 packets, 3 packets and a lane fault
+       (0, 1, 5, 6 each), 3 packets and an init with a ``dsp_ready`` stall, the
+       same with a ``cd_ready`` stall (0 and 1 each)
+     - 11,292,495
+     - 123
+   * - pipeline_b3
+     - B = 3, 3 packets and an init (0 and 1)
+     - 1,244,291
+     - 12
+   * - pipeline_b4
+     - B = 4, 3 packets and an init (0 and 1)
+     - 1,782,957
+     - 20
+
+Planted faults
+--------------
+
+``run.sh --mutants`` runs each model with one fault, selected by the constant
+``MUTANT`` (and by ``STALE_RESULTS`` and ``BYPASS_ENTRIES`` for the last two
+rows). Each run must fail on the property named, and each fails within
+20 s. ``run.sh --variants`` runs two settings that must pass but do
+not fit in the five minutes: B = 1 without the full-rate check, and the
+pipeline with a ``dsp_ready`` and a ``cd_ready`` stall in one run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 50 42
+
+   * - id
+     - change
+     - fails on
+   * - M1
+     - Review finding R1. A bypass entry is dropped once its owner is in Cw.
+       The message model re-tests against the store alone.
+     - commit uses the newest window
+   * - M2
+     - Review finding R2. The lane result clears the pending flag.
+     - one cipher job
+   * - M3
+     - Review finding R4. The init clears both copies in a spare write slot,
+       with no flush.
+     - SA init flush
+   * - M4
+     - Second review case 5. The tag and its flag are freed at C0.
+     - one cipher job, or tags in the message model
+   * - M5
+     - Flushed packets keep their flags, and a flushed descriptor in P3 still
+       matches.
+     - DUPLICATE only against a live packet
+   * - M6
+     - A fill does not clear the older entries of its SA, and C1 takes the
+       lowest-numbered hit.
+     - commit uses the newest window
+   * - M7
+     - P1 does not compare with the descriptor in P3.
+     - one cipher job
+   * - M8
+     - P3 ignores an init that starts in the same cycle.
+     - DUPLICATE only against a live packet
+   * - M9
+     - The C1 search misses the fill that C3 makes in the same cycle. Two
+       fills of one SA back to back: the second takes the window gathered
+       before the first one's write.
+     - commit uses the newest window
+   * - M10
+     - The init does not flush P0. With ``dsp_ready`` low a descriptor
+       accepted before the request waits in P0 past the init's Cw and is
+       judged on the new window.
+     - SA init flush
+   * - M11
+     - The init drops the words of its SA that wait in the dispatch queue.
+       Their entries wait for results that never come.
+     - no deadlock
+   * - M12
+     - The pending flag is cleared at Cw. With ``cd_ready`` low an ICV fail
+       waits for its release while a copy of it is dispatched.
+     - one cipher job
+   * - stale
+     - A duplicate lane result may arrive after its packet's release. A
+       retransmission after an ICV fail takes the old tag and the stale fail.
+     - a result never completes a later packet (messages)
+   * - B = 1
+     - One bypass entry. Fills are spaced four cycles apart.
+     - full rate
+
+M10 to M12 need a stall of one port and run in the stall settings with the
+sequence numbers 0 and 1.
+
+What the models leave out
+-------------------------
+
+* Core and register resets, the reset sweep, ENABLE, the counters and the
+  register crossing. An init request reaches the core as one event and its
+  acknowledge is its Cw.
+* The 512-bit datapath. The shift split over C2 and C3 is one step, and an
+  advance of 4 or more empties the window.
+* The lane echo in the pipeline model, where a result carries only its tag.
+  The echo check is in the message model.
+* Lane latency has no upper bound, and the lanes are assumed to return every
+  job. The pipeline's idle check therefore holds off while a job is out, and
+  likewise while a dispatch word waits or ``cd_ready`` is low.
+* In the message model the pre-check is one step, so P0 and the P1 to P3
+  timing are only in the pipeline model.
+* More than one init, one lane fault, one stall or four packets per run, and
+  the full sizes (128 entries, eight lanes, 512 SAs). The stall settings and
+  B = 3 and 4 offer only the sequence numbers 0 and 1, and B = 3 and 4 run
+  without stalls and lane faults. These cuts keep each model within five
+  minutes. The settings outside ``make model`` that we ran once are listed
+  under What the models found.
+
+What the models found
+---------------------
+
+The first models were written to the plan before the RTL. Their findings are
+rules of the design now.
+
+* The plan held a bypass entry through the C2 of the commit that starts after
+  its Cw, which refuses every third back-to-back commit at B = 2 (two in six
+  cycles, 283 Mpps). An entry is needed only through the C2 of the last commit
+  that read the commit copy before its Cw. The RTL keeps it until it is
+  superseded or loaded again, and round robin over the fills never loads it
+  earlier.
+* An SA init must clear the flags of the packets that it flushes at once, win
+  over a flag set in the same cycle, and keep a flushed descriptor in P3 out
+  of the pending compare (M5, M8). Otherwise the first packets of the new SA
+  are DUPLICATE of old ones.
 * The lane echo cannot tell a late second result for a tag from the result of
   a later packet that reuses the tag with the same SA and sequence bits 30 to
-  0. The 48-bit result word has no spare bit for a tag generation bit, so we rely on
-  the interface's rule that a lane returns exactly one result per dispatch. A
-  lane that breaks it can complete such a packet with another packet's
-  verdict, a pass included. After an SA init this is likely, because the new
-  SA's sequence numbers start again from 1.
-* The pending compare covers all 32 sequence bits, so two packets of one SA
-  that lie 2^32 apart count as copies. No sender has that many packets in
-  flight.
-* At B = 1 the plan's admission refuses every second start whatever the SAs.
-  The RTL spaces only the fills four cycles apart.
+  0 (stale). We rely on the interface's rule of one result per dispatch.
+* At B = 1 the plan's admission refused every second start, whatever the
+  SAs. The RTL spaces only the fills.
 
-The RTL departs from the models' rules in the following places. Each is safe
-by the arguments in the sections above, but none is model-checked.
+The models of the design as built find no counterexample. They now cover the
+changes made in the RTL since: tags and flags freed at the release under
+``cd_ready`` back-pressure, bypass entries that are superseded, the flush of
+P0 and of commits under way, no dispatch for a packet flushed by its P3, the
+dispatch queue and its credit, and the three result stages. We also ran,
+outside ``make model``, the pipeline with every setting at B = 1 (without the
+full-rate check), B = 3 and B = 4, with 4 packets and an init, and with each
+stall and all four sequence numbers, and the message model with 4 packets, an
+init and all 8 sequence numbers. None of them found an error.
 
-* Pending flags and tags are freed at the release rather than at Cw. The
-  timing is the same with ``cd_ready`` high, and the models have no ``cd_*``
-  back-pressure.
-* Only commits that write the window take a bypass entry, and an entry is held
-  until it is superseded or loaded again rather than for a fixed time. At
-  B = 1 only the fills are spaced.
-* A packet flushed by the end of its P3 is not dispatched, where the models
-  keep its dispatch. The interface allows both.
-* The init also flushes the descriptor in P0. Without dispatch back-pressure,
-  which the models leave out, such a descriptor has its P1 before Cw and is
-  flushed there anyway.
-* The lane results take three stages rather than two.
+The models also rest on rules that the RTL keeps. A macro read in the read
+slot after a write slot returns the written data. A reject's commit can start
+in the read slot after its P4. A flushed packet that was dispatched waits for
+its lane result before its release. The pending compare covers the whole
+sequence number, so two packets of one SA that lie 2^32 apart count as copies.

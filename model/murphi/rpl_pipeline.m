@@ -1,5 +1,5 @@
 const
-  MUTANT: 0;                -- 0 is the design, see Protocol models, Mutants
+  MUTANT: 0;                -- 0 is the design, others plant one fault
 
   SA_COUNT: 2;
   ROB_SIZE: 3;
@@ -8,18 +8,21 @@ const
   HIGH_MAX: 1;
   ESN_MAX: 15;              -- (HIGH_MAX + 1) * SEQ_SPACE - 1
   BYPASS_ENTRIES: 2;
-  WRITE_STAGE: 5;           -- Cw: C(2B+1), and C5 for B = 1
-  SEQ_CHOICES: 4;           -- the parser offers 0, 1, 5 and 6
+  SUITE: 0;                 -- 1 runs every setting of the start states at once
+  SEQ_CHOICES: 4;           -- the parser offers 0, 1, 5 and 6, or the first two
   PACKETS: 3;
-  INITS: 1;
-  FAULTS: 0;
-  FULL_RATE: 1;             -- 1 makes a start refused by the bypass admission an error
-  QUIET_LIMIT: WRITE_STAGE + 6; -- cycles without a release while no lane job is out
+  INITS: 1;                 -- 0 or 1
+  FAULTS: 0;                -- 0 or 1
+  DSP_STALLS: 0;            -- periods of dsp_ready low, 0 or 1
+  CD_STALLS: 0;             -- periods of cd_ready low, 0 or 1
+  FULL_RATE: 1;             -- 1 makes a refused start an error
 
-  -- Last cycle, counted from the owner's C0, in which C2 may take a bypass
-  -- entry. The design holds it through the C2 of the last commit that read
-  -- the store before Cw.
-  BYPASS_END: (MUTANT = 1) ? WRITE_STAGE : ((MUTANT = 6) ? WRITE_STAGE + 3 : WRITE_STAGE + 1);
+  WRITE_STAGE: (BYPASS_ENTRIES > 1) ? 2 * BYPASS_ENTRIES + 1 : 5;
+  SLOTS: (WRITE_STAGE + 1) / 2;
+  NO_HIT: BYPASS_ENTRIES;   -- C2 takes the gathered window
+  SETTINGS: (SUITE = 1) ? 5 : 1;
+  PACKET_LIMIT: (PACKETS > 4) ? PACKETS : 4;
+  QUIET_LIMIT: 2;           -- idle cycles while the engine holds work
 
 type
   sa_t: scalarset (SA_COUNT);
@@ -30,66 +33,81 @@ type
   count_t: 0 .. ROB_SIZE;
   stage_index_t: 1 .. WRITE_STAGE;
   bypass_index_t: 0 .. BYPASS_ENTRIES - 1;
-  life_t: 0 .. WRITE_STAGE + 3;
-  rank_t: 0 .. ROB_SIZE + 1;
+  hit_t: 0 .. BYPASS_ENTRIES;
+  slot_index_t: 0 .. SLOTS - 1;
+  slot_count_t: 0 .. SLOTS;
+  started_t: 0 .. SLOTS + WRITE_STAGE;
+  rank_t: 0 .. ROB_SIZE + SLOTS + 1;
 
   window_t: record
     top: esn_t;
     bits: array [0 .. WINDOW - 1] of boolean;
   end;
 
-  entry_state_t: enum { FREE, PRECHECK, WAITING, DONE_PASS, DONE_FAIL, DONE_CONFLICT, DONE_REJECT, COMMITTING };
+  entry_state_t: enum { FREE, PRECHECK, WAITING, DONE, COMMITTING };
   disposition_t: enum { PASS, REPLAY, DUPLICATE, ICV_FAIL, LATE_REPLAY, SA_INIT, RESULT_CONFLICT };
+  phase_t: enum { BEFORE_REQUEST, DURING_INIT, AFTER_INIT };
 
+  -- A committing entry keeps only its flags and its search key.
   entry_t: record
     state: entry_state_t;
     pending: boolean;
+    flushed: boolean;
     sa: sa_t;
     seq: seq_t;
+    passed: boolean;        -- passed P3, queued for dispatch
     esn: esn_t;
-    verdict: disposition_t; -- pre-check verdict: PASS, REPLAY or DUPLICATE
-    flushed: boolean;
-    after_init: boolean;    -- an init of its SA was written after its P1
+    replay: boolean;        -- window verdict of P1, until P4
+    duplicate: boolean;     -- pending match of P1, until P4
+    code: disposition_t;    -- PASS is an ICV pass
     rank: rank_t;           -- older packets not yet released
+    fresh: boolean;         -- P1 read a window written by an init of its SA
+    phase: phase_t;         -- acceptance against the init of its SA
   end;
 
   descriptor_t: record
     valid: boolean;
+    flushed: boolean;
     sa: sa_t;
     seq: seq_t;
+    phase: phase_t;
   end;
 
   result_t: record
     valid: boolean;
     tag: tag_t;
     pass: boolean;
+    conflict: boolean;
   end;
 
   kind_t: enum { PACKET, INIT };
 
-  stage_t: record
+  commit_t: record
     valid: boolean;
     kind: kind_t;
     tag: tag_t;
     sa: sa_t;
     seq: seq_t;
     esn: esn_t;
-    disposition: disposition_t;   -- PASS stands for "re-test at C2" until C2
-    window: window_t;             -- gathered at C0, the result from C2 on
-    writes: boolean;
+    fill: boolean;          -- takes a bypass entry and writes both copies
+    entry: bypass_index_t;
+    hit: hit_t;
+    window: window_t;       -- gathered at C0, the result from C2 to C3
+    disposition: disposition_t;
     dispatched: boolean;
-    after_init: boolean;
+    flushed: boolean;       -- also set by an init that starts after its C0
     rank: rank_t;
+    fresh: boolean;
+    phase: phase_t;
   end;
 
   bypass_t: record
     valid: boolean;
     sa: sa_t;
     window: window_t;
-    life: life_t;                 -- cycles it is still valid
   end;
 
-  init_state_t: enum { INIT_IDLE, INIT_WAITING, INIT_RUNNING };
+  init_state_t: enum { INIT_NONE, INIT_WAITING, INIT_RUNNING, INIT_DONE };
 
 var
   -- STORE
@@ -98,10 +116,12 @@ var
   commit_copy: array [sa_t] of window_t;
 
   -- PRE-CHECK
-  input: descriptor_t;                  -- P0 register, read by P1
+  input: descriptor_t;                  -- P0
   p2: tag_t;
   p3: tag_t;
   p4: tag_t;
+  dispatch_queue: array [0 .. 1] of tag_t;
+  dispatch_count: 0 .. 2;
 
   -- REORDER BUFFER
   rob: array [tag_t] of entry_t;
@@ -113,28 +133,42 @@ var
   -- LANES AND INGRESS
   lane_job: array [tag_t] of boolean;
   lane_fault: result_t;                 -- duplicate result, second lane
-  captured: array [0 .. 1] of result_t;
+  captured: array [0 .. 1] of result_t; -- I1
+  checked: array [0 .. 1] of result_t;  -- I2, written in I3
   result_error: boolean;
   conflict_error: boolean;
 
   -- COMMIT
-  stage: array [stage_index_t] of stage_t;
+  stage: array [stage_index_t] of commit_t;
   bypass: array [bypass_index_t] of bypass_t;
-  fill: bypass_index_t;
+  fill_next: bypass_index_t;
+  fill_hold: 0 .. 3;
+  release_queue: array [slot_index_t] of commit_t;
+  release_count: slot_count_t;
   init_state: init_state_t;
   init_sa: sa_t;
   init_wait: 0 .. 3;
-  quiet: 0 .. QUIET_LIMIT;
+
+  -- PORTS
+  dsp_ready: boolean;
+  cd_ready: boolean;
 
   -- ENVIRONMENT AND CHECKS
-  packets_left: 0 .. PACKETS;
-  inits_left: 0 .. INITS;
-  faults_left: 0 .. FAULTS;
+  choices: 1 .. SEQ_CHOICES;
+  packets_left: 0 .. PACKET_LIMIT;
+  inits_left: 0 .. 1;
+  faults_given: 0 .. 1;
+  faults_left: 0 .. 1;
+  dsp_stalls_left: 0 .. 1;
+  cd_stalls_given: 0 .. 1;
+  cd_stalls_left: 0 .. 1;
   reference: array [sa_t] of window_t;
   watch_sa: sa_t;
   watch_esn: esn_t;
   last_pass_sa: sa_t;
   last_pass_esn: esn_t;
+  last_run: 0 .. 2;
+  quiet: 0 .. QUIET_LIMIT;
   out_of_range: boolean;
 
 -- WINDOW ARITHMETIC
@@ -216,10 +250,10 @@ begin
   end;
 end;
 
-procedure clear_stage(k: stage_index_t);
+procedure clear_commit(var c: commit_t);
 begin
-  undefine stage[k];
-  stage[k].valid := false;
+  undefine c;
+  c.valid := false;
 end;
 
 procedure free_entry(t: tag_t);
@@ -231,36 +265,95 @@ begin
   oldest := (oldest + 1) % ROB_SIZE;
 end;
 
-function unreleased(): rank_t;
-var n: rank_t;
+function is_packet(c: commit_t): boolean;
 begin
-  n := 0;
-  for t: tag_t do
-    if rob[t].state != FREE & rob[t].state != COMMITTING then
-      n := n + 1;
-    end;
+  if c.valid then
+    return c.kind = PACKET;
   end;
+  return false;
+end;
+
+-- packets from C0 to their release, the release queue's occupancy
+function started(): started_t;
+var n: started_t;
+begin
+  n := release_count;
   for k: stage_index_t do
-    if stage[k].valid & stage[k].kind = PACKET then
+    if is_packet(stage[k]) then
       n := n + 1;
     end;
   end;
   return n;
 end;
 
-procedure release(s: stage_t);
+function unreleased(): rank_t;
+var n: rank_t;
 begin
-  assert s.rank = 0 "released out of arrival order";
-  assert s.after_init = (s.disposition = SA_INIT) "SA init flush does not match the rule";
+  n := started();
   for t: tag_t do
     if rob[t].state != FREE & rob[t].state != COMMITTING then
-      rob[t].rank := rob[t].rank - 1;
+      n := n + 1;
     end;
   end;
+  return n;
+end;
+
+function init_of(sa: sa_t): boolean;
+begin
+  if init_state = INIT_NONE then
+    return false;
+  end;
+  return init_sa = sa;
+end;
+
+-- The reference window of an SA belongs to its init from the init's C2 on.
+function reference_fresh(sa: sa_t): boolean;
+begin
+  if !init_of(sa) then
+    return false;
+  end;
+  if init_state = INIT_DONE then
+    return true;
+  end;
   for k: stage_index_t do
-    if stage[k].valid & stage[k].kind = PACKET then
-      stage[k].rank := stage[k].rank - 1;
+    if k >= 3 & stage[k].valid then
+      if stage[k].kind = INIT then
+        return true;
+      end;
     end;
+  end;
+  return false;
+end;
+
+function phase_now(sa: sa_t): phase_t;
+begin
+  if !init_of(sa) then
+    return BEFORE_REQUEST;
+  elsif init_state = INIT_DONE then
+    return AFTER_INIT;
+  else
+    return DURING_INIT;
+  end;
+end;
+
+-- A packet of the init's SA belongs to one of three runs, in arrival order:
+-- judged on the old window, released as SA_INIT, judged on the new window.
+procedure check_release(c: commit_t);
+var run: 0 .. 2;
+begin
+  assert c.rank = 0 "released out of arrival order";
+  if init_of(c.sa) then
+    if c.disposition = SA_INIT then
+      run := 1;
+    elsif c.fresh then
+      run := 2;
+    else
+      run := 0;
+    end;
+    assert run >= last_run "SA init flush does not match the rule";
+    assert c.phase != AFTER_INIT | run = 2 "SA init flush does not match the rule";
+    assert c.phase != BEFORE_REQUEST | init_state != INIT_DONE | run != 2 "SA init flush does not match the rule";
+    last_run := run;
   end;
 end;
 
@@ -268,15 +361,22 @@ end;
 function second_job(self: tag_t; sa: sa_t; seq: seq_t): boolean;
 begin
   for t: tag_t do
-    if t != self & rob[t].state != FREE & rob[t].state != PRECHECK then
-      if rob[t].verdict = PASS & !rob[t].flushed & rob[t].sa = sa & rob[t].seq = seq then
+    if t != self & rob[t].state != FREE & rob[t].state != COMMITTING then
+      if rob[t].passed & !rob[t].flushed & rob[t].sa = sa & rob[t].seq = seq then
         return true;
       end;
     end;
   end;
   for k: stage_index_t do
-    if stage[k].valid & stage[k].kind = PACKET then
-      if stage[k].dispatched & stage[k].disposition != SA_INIT & stage[k].sa = sa & stage[k].seq = seq then
+    if is_packet(stage[k]) then
+      if stage[k].dispatched & !stage[k].flushed & stage[k].sa = sa & stage[k].seq = seq then
+        return true;
+      end;
+    end;
+  end;
+  for i: slot_index_t do
+    if i < release_count then
+      if release_queue[i].dispatched & !release_queue[i].flushed & release_queue[i].sa = sa & release_queue[i].seq = seq then
         return true;
       end;
     end;
@@ -294,110 +394,92 @@ begin
   end;
 end;
 
-procedure mark_after_init(sa: sa_t);
-begin
-  for t: tag_t do
-    if rob[t].state != FREE then
-      if rob[t].sa = sa then
-        rob[t].after_init := true;
-      end;
-    end;
-  end;
-  for k: stage_index_t do
-    if stage[k].valid & stage[k].kind = PACKET then
-      if stage[k].sa = sa then
-        stage[k].after_init := true;
-      end;
-    end;
-  end;
-end;
-
-function init_running(sa: sa_t): boolean;
-begin
-  for k: stage_index_t do
-    if stage[k].valid & stage[k].kind = INIT then
-      if stage[k].sa = sa then
-        return true;
-      end;
-    end;
-  end;
-  return false;
-end;
-
--- the bypass entry that a commit starting now fills at its C3 must be free by then
-function admitted(): boolean;
-var target: bypass_index_t; last_use: 0 .. WRITE_STAGE + 6;
-begin
-  if stage[2].valid then
-    target := (fill + 1) % BYPASS_ENTRIES;
-  else
-    target := fill;
-  end;
-  if stage[2].valid & target = fill then
-    last_use := BYPASS_END - 2;         -- filled by the commit now in C2
-  elsif bypass[target].valid then
-    last_use := bypass[target].life - 1;
-  else
-    last_use := 0;
-  end;
-  return last_use <= 3;
-end;
-
 function drained(): boolean;
 begin
-  return !input.valid & used = 0 & init_state = INIT_IDLE &
+  return !input.valid & used = 0 & release_count = 0 &
+         (init_state = INIT_NONE | init_state = INIT_DONE) &
          (forall k: stage_index_t do !stage[k].valid end);
 end;
 
 -- START
 
-startstate
+procedure budget(packets: 0 .. PACKET_LIMIT; inits: 0 .. 1; faults: 0 .. 1;
+                 dsp_stalls: 0 .. 1; cd_stalls: 0 .. 1; sequences: 1 .. SEQ_CHOICES);
 begin
-  slot := 0;
-  for s: sa_t do
-    clear_window(precheck_copy[s]);
-    clear_window(commit_copy[s]);
-    clear_window(reference[s]);
-  end;
-  input.valid := false;
-  for t: tag_t do
-    rob[t].state := FREE;
-    rob[t].pending := false;
-    lane_job[t] := false;
-  end;
-  head := 0;
-  oldest := 0;
-  tail := 0;
-  used := 0;
-  lane_fault.valid := false;
-  for l: 0 .. 1 do
-    captured[l].valid := false;
-  end;
-  result_error := false;
-  conflict_error := false;
-  for k: stage_index_t do
-    stage[k].valid := false;
-  end;
-  for b: bypass_index_t do
-    bypass[b].valid := false;
-    bypass[b].life := 0;
-  end;
-  fill := 0;
-  init_state := INIT_IDLE;
-  init_wait := 0;
-  quiet := 0;
-  packets_left := PACKETS;
-  inits_left := INITS;
-  faults_left := FAULTS;
-  out_of_range := false;
+  packets_left := packets;
+  inits_left := inits;
+  faults_given := faults;
+  faults_left := faults;
+  dsp_stalls_left := dsp_stalls;
+  cd_stalls_given := cd_stalls;
+  cd_stalls_left := cd_stalls;
+  choices := sequences;
 end;
 
--- REGISTER PORT AND LANE FAULTS
+ruleset setting: 0 .. SETTINGS - 1 do
+  startstate
+  begin
+    slot := 0;
+    for s: sa_t do
+      clear_window(precheck_copy[s]);
+      clear_window(commit_copy[s]);
+      clear_window(reference[s]);
+    end;
+    input.valid := false;
+    dispatch_count := 0;
+    for t: tag_t do
+      rob[t].state := FREE;
+      rob[t].pending := false;
+      lane_job[t] := false;
+    end;
+    head := 0;
+    oldest := 0;
+    tail := 0;
+    used := 0;
+    lane_fault.valid := false;
+    for l: 0 .. 1 do
+      captured[l].valid := false;
+      checked[l].valid := false;
+    end;
+    result_error := false;
+    conflict_error := false;
+    for k: stage_index_t do
+      stage[k].valid := false;
+    end;
+    for b: bypass_index_t do
+      bypass[b].valid := false;
+    end;
+    fill_next := 0;
+    fill_hold := 0;
+    release_count := 0;
+    init_state := INIT_NONE;
+    init_wait := 0;
+    dsp_ready := true;
+    cd_ready := true;
+    last_run := 0;
+    quiet := 0;
+    out_of_range := false;
+
+    if SUITE = 0 then
+      budget(PACKETS, INITS, FAULTS, DSP_STALLS, CD_STALLS, SEQ_CHOICES);
+    else
+      switch setting
+      case 0: budget(3, 1, 0, 0, 0, 4);
+      case 1: budget(4, 0, 0, 0, 0, 4);
+      case 2: budget(3, 0, 1, 0, 0, 4);
+      case 3: budget(3, 1, 0, 1, 0, 2);
+      else budget(3, 1, 0, 0, 1, 2);
+      end;
+    end;
+  end;
+end;
+
+-- REGISTER PORT, PORTS AND LANE FAULTS
 
 -- An SA_INIT register write reaches the core between two clock edges.
 ruleset sa: sa_t do
   rule "SA init request"
-    init_state = INIT_IDLE & inits_left > 0
+    init_state = INIT_NONE & inits_left > 0
   ==>
   begin
     init_state := INIT_WAITING;
@@ -407,9 +489,40 @@ ruleset sa: sa_t do
   end;
 end;
 
+rule "dsp_ready falls"
+  dsp_ready & dsp_stalls_left > 0
+==>
+begin
+  dsp_ready := false;
+  dsp_stalls_left := dsp_stalls_left - 1;
+end;
+
+rule "dsp_ready rises"
+  !dsp_ready
+==>
+begin
+  dsp_ready := true;
+end;
+
+rule "cd_ready falls"
+  cd_ready & cd_stalls_left > 0
+==>
+begin
+  cd_ready := false;
+  cd_stalls_left := cd_stalls_left - 1;
+end;
+
+rule "cd_ready rises"
+  !cd_ready
+==>
+begin
+  cd_ready := true;
+end;
+
 ruleset t: tag_t; pass: boolean do
   rule "duplicate lane result in the next cycle"
-    faults_left > 0 & !lane_fault.valid & rob[t].state != FREE & rob[t].state != PRECHECK & rob[t].verdict = PASS
+    faults_left > 0 & !lane_fault.valid &
+    (rob[t].state = WAITING | rob[t].state = DONE | rob[t].state = COMMITTING) & rob[t].passed
   ==>
   begin
     lane_fault.valid := true;
@@ -431,109 +544,214 @@ end;
 
 -- CLOCK
 
-ruleset sa: sa_t; choice: 0 .. SEQ_CHOICES - 1; offer: boolean; lane: 0 .. 2 * ROB_SIZE do
-  rule "cycle"
-    (offer | choice = 0) & (!offer | packets_left > 0) &
-    (lane = 0 | lane_job[(lane - 1) / 2])
-  ==>
+-- Every value is first formed from the registers as they stand during the
+-- cycle, then the registers are loaded as at the closing edge. The parser
+-- offers sa and seq only when offer is set. sa is passed by reference because
+-- the rule without an offer has no value for it, and the verifier stops on a
+-- read of an undefined value.
+procedure clock(offer: boolean; var sa: sa_t; seq: seq_t; lane: 0 .. 2 * ROB_SIZE);
   var
     read_slot: boolean;
-    rob_full: boolean;
-    old_p3: tag_t;
-    start: kind_t;
-    starting: boolean;
-    spare: boolean;
+    init_waiting: boolean;
+    init_window: boolean;
+    fill_ready: boolean;
+    head_ready: boolean;
+    head_fills: boolean;
+    in_commit: started_t;
+    init_start: boolean;
+    head_start: boolean;
+    has_p3: boolean;
+    p3_tag: tag_t;
+    p3_flushed: boolean;
+    p3_pass: boolean;
+    p3_ahead: boolean;
+    p1_go: boolean;
+    p1_flush: boolean;
+    p1_esn: wide_t;
+    p1_replay: boolean;
+    p1_duplicate: boolean;
+    clash: boolean;
+    waiting: boolean;
+    next_checked: array [0 .. 1] of result_t;
+    search: hit_t;
+    fill_same: boolean;
+    candidate: commit_t;
+    from_queue: boolean;
     released: boolean;
-    next: stage_t;
+    writer: commit_t;
+    next: commit_t;
     w: window_t;
-    e: wide_t;
     t: tag_t;
-    b: bypass_index_t;
-    verdict: disposition_t;
-    match: boolean;
-    taken: boolean;
+    needed: boolean;
+    older: rank_t;
+    moving: boolean;
+    kept: 0 .. 2;
+    kept_queue: array [0 .. 1] of tag_t;
   begin
     undefine last_pass_sa;
     undefine last_pass_esn;
     read_slot := slot = 0;
-    rob_full := used = ROB_SIZE;
-    if isundefined(p3) then
-      undefine old_p3;
-    else
-      old_p3 := p3;
-    end;
-    starting := false;
-    released := false;
-    spare := !read_slot & !stage[WRITE_STAGE].valid;
+    moving := !isundefined(p2) | !isundefined(p3) | !isundefined(p4) |
+              captured[0].valid | captured[1].valid | checked[0].valid | checked[1].valid |
+              (exists k: stage_index_t do stage[k].valid end);
 
-    -- Cw write slot
-    if stage[WRITE_STAGE].valid then
-      assert !read_slot "Cw outside a write slot";
-      next := stage[WRITE_STAGE];
-      clear_stage(WRITE_STAGE);
-      if next.writes then
-        precheck_copy[next.sa] := next.window;
-        commit_copy[next.sa] := next.window;
+    -- C0 choice, SA init first
+    init_waiting := MUTANT != 3 & init_state = INIT_WAITING;
+    init_window := init_state = INIT_RUNNING;
+    fill_ready := BYPASS_ENTRIES > 1 | fill_hold = 0;
+    head_ready := rob[head].state = DONE;
+    head_fills := false;
+    if head_ready then
+      head_fills := rob[head].code = PASS & !rob[head].flushed;
+    end;
+    in_commit := started();
+    init_start := read_slot & init_waiting & fill_ready;
+    head_start := read_slot & !init_waiting & head_ready & in_commit < SLOTS & (fill_ready | !head_fills);
+
+    if read_slot & head_ready & !init_waiting & !head_start then
+      assert FULL_RATE = 0 | (in_commit = SLOTS & cd_stalls_left < cd_stalls_given) "a complete head was refused a start";
+    end;
+
+    -- P3 verdict
+    has_p3 := !isundefined(p3);
+    p3_pass := false;
+    p3_ahead := false;
+    if has_p3 then
+      assert read_slot "P3 outside a read slot";
+      p3_tag := p3;
+      p3_flushed := rob[p3_tag].flushed;
+      if MUTANT != 8 & init_start then
+        if rob[p3_tag].sa = init_sa then
+          p3_flushed := true;
+        end;
       end;
-      released := true;
-      if next.kind = INIT then
-        mark_after_init(next.sa);
-        init_state := INIT_IDLE;
-        undefine init_sa;
+      p3_pass := !rob[p3_tag].replay & !rob[p3_tag].duplicate & !p3_flushed;
+      if MUTANT = 5 then
+        p3_ahead := !rob[p3_tag].replay & !rob[p3_tag].duplicate;
+      elsif MUTANT != 7 then
+        p3_ahead := p3_pass;
+      end;
+    end;
+
+    -- P1 read, pending search and verdict
+    p1_go := false;
+    if read_slot & input.valid then
+      p1_go := dispatch_count = 0 | (dispatch_count = 1 & !has_p3);
+    end;
+    if p1_go then
+      assert used < ROB_SIZE "P1 finds no free entry";
+      p1_flush := input.flushed;
+      if init_start | init_window then
+        if input.sa = init_sa then
+          p1_flush := true;
+        end;
+      end;
+      p1_esn := infer_esn(precheck_copy[input.sa].top, input.seq);
+      if p1_esn > ESN_MAX then
+        out_of_range := true;
+        p1_replay := false;
+      elsif p1_esn < 0 then
+        p1_replay := true;
       else
-        if MUTANT != 4 then
-          assert rob[next.tag].state = COMMITTING & next.tag = oldest "Cw for an entry that is not committing";
+        p1_replay := seen(precheck_copy[input.sa], p1_esn);
+      end;
+
+      p1_duplicate := false;
+      for u: tag_t do
+        if rob[u].pending then
+          if rob[u].sa = input.sa & rob[u].seq = input.seq then
+            p1_duplicate := true;
+          end;
         end;
-        if rob[next.tag].state != FREE then
-          rob[next.tag].pending := false;
+      end;
+      if p3_ahead then
+        if rob[p3_tag].sa = input.sa & rob[p3_tag].seq = input.seq then
+          p1_duplicate := true;
         end;
-        release(next);
-        if MUTANT != 4 then
-          free_entry(next.tag);
+      end;
+
+      if p1_duplicate & !p1_replay & !p1_flush & !out_of_range then
+        assert exists u: tag_t do
+                 rob[u].state != FREE & !rob[u].flushed & rob[u].sa = input.sa & rob[u].seq = input.seq &
+                 (rob[u].passed | (has_p3 & u = p3_tag & p3_pass))
+               end
+          "duplicate verdict against a packet flushed by an SA init";
+      end;
+    end;
+
+    -- I2 result check
+    clash := false;
+    if captured[0].valid & captured[1].valid then
+      clash := captured[0].tag = captured[1].tag;
+    end;
+    for l: 0 .. 1 do
+      undefine next_checked[l];
+      next_checked[l].valid := false;
+      if captured[l].valid then
+        t := captured[l].tag;
+        waiting := rob[t].state = WAITING &
+                   !(exists m: 0 .. 1 do checked[m].valid & checked[m].tag = t end);
+        if clash then
+          assert faults_left < faults_given "result conflict without a lane fault";
+          conflict_error := true;
+        end;
+        if waiting then
+          next_checked[l].valid := true;
+          next_checked[l].tag := t;
+          next_checked[l].pass := captured[l].pass;
+          next_checked[l].conflict := clash;
+        else
+          assert faults_left < faults_given "result that the entry does not expect";
+          result_error := true;
         end;
       end;
     end;
 
-    -- design review R4, init clears both copies in a spare write slot
-    if MUTANT = 3 & spare & init_state = INIT_WAITING then
-      clear_window(precheck_copy[init_sa]);
-      clear_window(commit_copy[init_sa]);
-      clear_window(reference[init_sa]);
-      forget_watch(init_sa);
-      mark_after_init(init_sa);
-      init_state := INIT_IDLE;
-      undefine init_sa;
+    -- C1 bypass search, which counts the fill that C3 makes now
+    if stage[1].valid then
+      assert !read_slot "C1 outside a write slot";
+      if stage[1].kind = PACKET & stage[1].fill then
+        search := NO_HIT;
+        fill_same := false;
+        if MUTANT != 9 & stage[3].valid then
+          fill_same := stage[3].fill & stage[3].sa = stage[1].sa;
+        end;
+        for i := BYPASS_ENTRIES - 1 to 0 by -1 do
+          if MUTANT != 9 & stage[3].valid & stage[3].fill & stage[3].entry = i then
+            if fill_same then
+              search := i;
+            end;
+          elsif bypass[i].valid & !fill_same then
+            if bypass[i].sa = stage[1].sa then
+              search := i;
+            end;
+          end;
+        end;
+        stage[1].hit := search;
+      end;
     end;
 
     -- C2 newest window and re-test
     if stage[2].valid then
+      assert read_slot "C2 outside a read slot";
       next := stage[2];
       if next.kind = INIT then
         clear_window(next.window);
-        next.writes := true;
         clear_window(reference[next.sa]);
         forget_watch(next.sa);
-      elsif next.disposition = PASS then
-        w := next.window;
-        taken := false;
-        for k := 1 to BYPASS_ENTRIES do
-          b := (fill + BYPASS_ENTRIES - k) % BYPASS_ENTRIES;
-          if !taken & bypass[b].valid then
-            if bypass[b].sa = next.sa then
-              w := bypass[b].window;
-              taken := true;
-            end;
-          end;
+      elsif next.fill then
+        if next.hit = NO_HIT then
+          w := next.window;
+        else
+          w := bypass[next.hit].window;
         end;
         assert w = reference[next.sa] "commit did not get the newest window";
+        assert next.fresh = reference_fresh(next.sa) "commit re-test against a window from the other side of an SA init";
         if seen(w, next.esn) then
           next.disposition := LATE_REPLAY;
-          next.writes := false;
-          undefine next.window;
         else
+          next.disposition := PASS;
           slide(w, next.esn);
-          next.window := w;
-          next.writes := true;
           reference[next.sa] := w;
           if !isundefined(watch_sa) then
             if watch_sa = next.sa & watch_esn = next.esn then
@@ -543,239 +761,320 @@ ruleset sa: sa_t; choice: 0 .. SEQ_CHOICES - 1; offer: boolean; lane: 0 .. 2 * R
           last_pass_sa := next.sa;
           last_pass_esn := next.esn;
         end;
-      else
-        next.writes := false;
+        next.window := w;
       end;
       stage[2] := next;
     end;
 
-    -- C0 init first, then the head entry
-    if read_slot then
-      if MUTANT != 3 & init_state = INIT_WAITING then
-        start := INIT;
-        starting := true;
-      elsif used > 0 & (rob[head].state = DONE_PASS | rob[head].state = DONE_FAIL |
-                        rob[head].state = DONE_CONFLICT | rob[head].state = DONE_REJECT) then
-        start := PACKET;
-        starting := true;
+    -- Cw write from the bypass entry
+    clear_commit(writer);
+    if stage[WRITE_STAGE].valid then
+      assert !read_slot "Cw outside a write slot";
+      writer := stage[WRITE_STAGE];
+      if writer.fill then
+        precheck_copy[writer.sa] := bypass[writer.entry].window;
+        commit_copy[writer.sa] := bypass[writer.entry].window;
       end;
-      if starting & !admitted() then
-        assert FULL_RATE = 0 "bypass admission refused a start";
-        starting := false;
+      if writer.kind = INIT then
+        init_state := INIT_DONE;
+      elsif MUTANT = 12 then
+        rob[writer.tag].pending := false;
       end;
     end;
 
-    -- bypass ageing and C3 fill
-    for i: bypass_index_t do
-      if bypass[i].valid then
-        if bypass[i].life <= 1 then
-          undefine bypass[i];
-          bypass[i].valid := false;
-          bypass[i].life := 0;
-        else
-          bypass[i].life := bypass[i].life - 1;
+    -- design review R4, init clears both copies in a spare write slot
+    if MUTANT = 3 & !read_slot & init_state = INIT_WAITING & !writer.valid then
+      clear_window(precheck_copy[init_sa]);
+      clear_window(commit_copy[init_sa]);
+      clear_window(reference[init_sa]);
+      forget_watch(init_sa);
+      init_state := INIT_DONE;
+    end;
+
+    -- release on cd_*, oldest first
+    released := false;
+    from_queue := release_count > 0;
+    if from_queue then
+      candidate := release_queue[0];
+    else
+      candidate := writer;
+    end;
+    if cd_ready & is_packet(candidate) then
+      released := true;
+      check_release(candidate);
+      for u: tag_t do
+        if rob[u].state != FREE & rob[u].state != COMMITTING then
+          rob[u].rank := rob[u].rank - 1;
         end;
       end;
-    end;
-    if stage[3].valid then
-      if stage[3].writes then
-        bypass[fill].valid := true;
-        bypass[fill].sa := stage[3].sa;
-        bypass[fill].window := stage[3].window;
-        bypass[fill].life := BYPASS_END - 3;
-      else
-        undefine bypass[fill];
-        bypass[fill].valid := false;
-        bypass[fill].life := 0;
+      for k: stage_index_t do
+        if is_packet(stage[k]) & k != WRITE_STAGE then
+          stage[k].rank := stage[k].rank - 1;
+        end;
       end;
-      fill := (fill + 1) % BYPASS_ENTRIES;
+      for i: slot_index_t do
+        if i > 0 & i < release_count then
+          release_queue[i].rank := release_queue[i].rank - 1;
+        end;
+      end;
+      if is_packet(writer) & from_queue then
+        writer.rank := writer.rank - 1;
+      end;
+      if MUTANT != 4 then
+        assert rob[candidate.tag].state = COMMITTING & candidate.tag = oldest "release for an entry that is not committing";
+        free_entry(candidate.tag);
+      end;
+      if from_queue then
+        for i: slot_index_t do
+          if i + 1 < release_count then
+            release_queue[i] := release_queue[i + 1];
+          end;
+        end;
+        release_count := release_count - 1;
+        clear_commit(release_queue[release_count]);
+      end;
+    end;
+    if is_packet(writer) & (from_queue | !released) then
+      undefine writer.window;
+      undefine writer.hit;
+      undefine writer.entry;
+      undefine writer.esn;
+      assert release_count < SLOTS "release queue overflow";
+      release_queue[release_count] := writer;
+      release_count := release_count + 1;
     end;
 
-    -- advance the commit stages
+    -- C3 fill, which supersedes every other entry of the SA
+    if stage[3].valid then
+      assert !read_slot "C3 outside a write slot";
+      if stage[3].fill then
+        for i: bypass_index_t do
+          if i = stage[3].entry then
+            bypass[i].valid := true;
+            bypass[i].sa := stage[3].sa;
+            bypass[i].window := stage[3].window;
+          elsif MUTANT != 6 & bypass[i].valid then
+            if bypass[i].sa = stage[3].sa then
+              bypass[i].valid := false;
+            end;
+          end;
+        end;
+      end;
+      undefine stage[3].window;
+    end;
+
+    -- C0 start and the commit stages
     for k := WRITE_STAGE to 2 by -1 do
       stage[k] := stage[k - 1];
     end;
-    clear_stage(1);
-    if starting then
-      undefine next;
+    clear_commit(next);
+    if init_start then
       next.valid := true;
-      next.kind := start;
-      if start = INIT then
-        next.sa := init_sa;
-        init_state := INIT_RUNNING;
+      next.kind := INIT;
+      next.sa := init_sa;
+      next.fill := true;
+      next.entry := fill_next;
+      init_state := INIT_RUNNING;
+    elsif head_start then
+      t := head;
+      next.valid := true;
+      next.kind := PACKET;
+      next.tag := t;
+      next.sa := rob[t].sa;
+      next.seq := rob[t].seq;
+      next.fill := head_fills;
+      next.dispatched := rob[t].passed;
+      next.flushed := rob[t].flushed;
+      next.rank := rob[t].rank;
+      next.fresh := rob[t].fresh;
+      next.phase := rob[t].phase;
+      if rob[t].flushed then
+        next.disposition := SA_INIT;
       else
-        t := head;
-        next.tag := t;
-        next.sa := rob[t].sa;
-        next.seq := rob[t].seq;
-        next.dispatched := rob[t].verdict = PASS;
-        next.after_init := rob[t].after_init;
-        next.rank := rob[t].rank;
-        if rob[t].flushed then
-          next.disposition := SA_INIT;
-        elsif rob[t].state = DONE_REJECT then
-          next.disposition := rob[t].verdict;
-        elsif rob[t].state = DONE_FAIL then
-          next.disposition := ICV_FAIL;
-        elsif rob[t].state = DONE_CONFLICT then
-          next.disposition := RESULT_CONFLICT;
-        else
-          next.disposition := PASS;
-          next.esn := rob[t].esn;
-          next.window := commit_copy[next.sa];
-        end;
-        rob[t].state := COMMITTING;
-        head := (head + 1) % ROB_SIZE;
-        if MUTANT = 4 then
-          free_entry(t);
-        end;
+        next.disposition := rob[t].code;
       end;
-      stage[1] := next;
+      if head_fills then
+        next.entry := fill_next;
+        next.esn := rob[t].esn;
+        next.window := commit_copy[next.sa];
+      end;
+      undefine rob[t].esn;
+      undefine rob[t].code;
+      undefine rob[t].rank;
+      undefine rob[t].fresh;
+      undefine rob[t].phase;
+      rob[t].state := COMMITTING;
+      head := (head + 1) % ROB_SIZE;
+      if MUTANT = 4 then
+        free_entry(t);
+      end;
+    end;
+    stage[1] := next;
+    if next.valid & next.fill then
+      fill_next := (fill_next + 1) % BYPASS_ENTRIES;
+      if BYPASS_ENTRIES = 1 then
+        fill_hold := 3;
+      end;
+    elsif fill_hold > 0 then
+      fill_hold := fill_hold - 1;
     end;
 
-    -- P1 window read, pending compare and allocation
-    if read_slot & input.valid & !rob_full then
-      t := tail;
-      e := infer_esn(precheck_copy[input.sa].top, input.seq);
+    -- design review R1, an entry dropped once its owner has issued the write
+    if MUTANT = 1 then
+      if stage[WRITE_STAGE].valid & stage[WRITE_STAGE].fill then
+        bypass[stage[WRITE_STAGE].entry].valid := false;
+      end;
+    end;
 
-      match := false;
+    -- SA init flush, also of packets whose commit has started
+    if init_start then
       for u: tag_t do
-        if rob[u].state != FREE & rob[u].pending then
-          if rob[u].sa = input.sa & rob[u].seq = input.seq then
-            match := true;
-          end;
-        end;
-      end;
-      if MUTANT != 7 & !isundefined(old_p3) then
-        if rob[old_p3].sa = input.sa & rob[old_p3].seq = input.seq & (MUTANT = 5 | !rob[old_p3].flushed) then
-          match := true;
-        end;
-      end;
-
-      if e > ESN_MAX then
-        out_of_range := true;
-      elsif e < 0 then
-        verdict := REPLAY;
-      elsif seen(precheck_copy[input.sa], e) then
-        verdict := REPLAY;
-      elsif match then
-        verdict := DUPLICATE;
-      else
-        verdict := PASS;
-      end;
-
-      if !out_of_range then
-        rob[t].flushed := init_running(input.sa);
-        if verdict = DUPLICATE & !rob[t].flushed then
-          assert exists u: tag_t do
-                   rob[u].state != FREE & !rob[u].flushed & rob[u].sa = input.sa & rob[u].seq = input.seq
-                 end
-            "duplicate verdict against a packet flushed by an SA init";
-        end;
-        rob[t].rank := unreleased();
-        rob[t].state := PRECHECK;
-        rob[t].pending := false;
-        rob[t].sa := input.sa;
-        rob[t].seq := input.seq;
-        if e >= 0 then
-          rob[t].esn := e;
-        end;
-        rob[t].verdict := verdict;
-        rob[t].after_init := false;
-        tail := (tail + 1) % ROB_SIZE;
-        used := used + 1;
-        p2 := t;
-        undefine input;
-        input.valid := false;
-      end;
-    end;
-
-    -- P4 dispatch
-    if !read_slot & !isundefined(p4) then
-      t := p4;
-      if rob[t].state = PRECHECK then
-        if rob[t].verdict = PASS then
-          if !rob[t].flushed then
-            assert !second_job(t, rob[t].sa, rob[t].seq) "second cipher job for one sequence number";
-          end;
-          rob[t].state := WAITING;
-          lane_job[t] := true;
-        end;
-      end;
-      undefine p4;
-    end;
-
-    -- P3 verdict
-    if read_slot & !isundefined(old_p3) then
-      t := old_p3;
-      if rob[t].verdict = PASS then
-        if MUTANT = 5 | !rob[t].flushed then
-          rob[t].pending := true;
-        end;
-      else
-        rob[t].state := DONE_REJECT;
-      end;
-      p4 := t;
-      undefine p3;
-    end;
-
-    -- P2
-    if !read_slot & !isundefined(p2) then
-      p3 := p2;
-      undefine p2;
-    end;
-
-    -- init flush at C0
-    if starting & start = INIT then
-      for u: tag_t do
-        if rob[u].state != FREE & rob[u].state != COMMITTING then
+        if rob[u].state != FREE then
           if rob[u].sa = init_sa then
             rob[u].flushed := true;
-            if MUTANT = 8 & !isundefined(old_p3) then
-              if u != old_p3 then
-                rob[u].pending := false;
-              end;
-            elsif MUTANT != 5 then
+            if MUTANT != 5 then
               rob[u].pending := false;
             end;
           end;
         end;
       end;
+      for k: stage_index_t do
+        if is_packet(stage[k]) then
+          if stage[k].sa = init_sa then
+            stage[k].flushed := true;
+          end;
+        end;
+      end;
+      for i: slot_index_t do
+        if i < release_count then
+          if release_queue[i].sa = init_sa then
+            release_queue[i].flushed := true;
+          end;
+        end;
+      end;
+      if MUTANT != 10 & input.valid then
+        if input.sa = init_sa then
+          input.flushed := true;
+        end;
+      end;
+      -- words of the SA still queued for dispatch are dropped
+      if MUTANT = 11 then
+        kept := 0;
+        undefine kept_queue;
+        for i: 0 .. 1 do
+          if i < dispatch_count then
+            if rob[dispatch_queue[i]].sa != init_sa then
+              kept_queue[kept] := dispatch_queue[i];
+              kept := kept + 1;
+            end;
+          end;
+        end;
+        dispatch_queue := kept_queue;
+        dispatch_count := kept;
+      end;
     end;
 
-    -- result ingress
-    if captured[0].valid & captured[1].valid & captured[0].tag = captured[1].tag then
-      assert faults_left < FAULTS "result conflict without a lane fault";
-      conflict_error := true;
-      t := captured[0].tag;
-      if rob[t].state = WAITING then
-        rob[t].state := DONE_CONFLICT;
+    -- P4 verdict into the entry
+    if !isundefined(p4) then
+      assert !read_slot "P4 outside a write slot";
+      t := p4;
+      if rob[t].passed then
+        rob[t].state := WAITING;
+        rob[t].pending := true;
+      else
+        rob[t].state := DONE;
+        if rob[t].flushed then
+          rob[t].code := SA_INIT;
+        elsif rob[t].replay then
+          rob[t].code := REPLAY;
+        else
+          rob[t].code := DUPLICATE;
+        end;
+        undefine rob[t].esn;
+      end;
+      undefine rob[t].replay;
+      undefine rob[t].duplicate;
+      undefine p4;
+    end;
+
+    -- dispatch on dsp_*
+    if dsp_ready & dispatch_count > 0 then
+      lane_job[dispatch_queue[0]] := true;
+      if dispatch_count = 2 then
+        dispatch_queue[0] := dispatch_queue[1];
+      else
+        undefine dispatch_queue[0];
+      end;
+      undefine dispatch_queue[1];
+      dispatch_count := dispatch_count - 1;
+    end;
+
+    -- P3 into the dispatch queue
+    if has_p3 then
+      if p3_pass then
+        assert !second_job(p3_tag, rob[p3_tag].sa, rob[p3_tag].seq) "second cipher job for one sequence number";
+        assert dispatch_count < 2 "dispatch queue overflow";
+        dispatch_queue[dispatch_count] := p3_tag;
+        dispatch_count := dispatch_count + 1;
+      end;
+      rob[p3_tag].passed := p3_pass;
+      p4 := p3_tag;
+      undefine p3;
+    end;
+
+    -- P2
+    if !isundefined(p2) then
+      assert !read_slot "P2 outside a write slot";
+      p3 := p2;
+      undefine p2;
+    end;
+
+    -- P1 allocation
+    if p1_go & !out_of_range then
+      t := tail;
+      older := unreleased();
+      undefine rob[t];
+      rob[t].state := PRECHECK;
+      rob[t].pending := false;
+      rob[t].flushed := p1_flush;
+      rob[t].sa := input.sa;
+      rob[t].seq := input.seq;
+      rob[t].passed := false;
+      if p1_esn >= 0 then
+        rob[t].esn := p1_esn;
+      end;
+      rob[t].replay := p1_replay;
+      rob[t].duplicate := p1_duplicate;
+      rob[t].rank := older;
+      rob[t].fresh := init_of(input.sa) & init_state = INIT_DONE;
+      rob[t].phase := input.phase;
+      tail := (tail + 1) % ROB_SIZE;
+      used := used + 1;
+      p2 := t;
+      undefine input;
+      input.valid := false;
+    end;
+
+    -- I3 result into the entry
+    for l: 0 .. 1 do
+      if checked[l].valid then
+        t := checked[l].tag;
+        rob[t].state := DONE;
+        if checked[l].conflict then
+          rob[t].code := RESULT_CONFLICT;
+        elsif checked[l].pass then
+          rob[t].code := PASS;
+        else
+          rob[t].code := ICV_FAIL;
+        end;
         if MUTANT = 2 then
           rob[t].pending := false;
         end;
       end;
-    else
-      for l: 0 .. 1 do
-        if captured[l].valid then
-          t := captured[l].tag;
-          if rob[t].state = WAITING then
-            if captured[l].pass then
-              rob[t].state := DONE_PASS;
-            else
-              rob[t].state := DONE_FAIL;
-            end;
-            if MUTANT = 2 then
-              rob[t].pending := false;
-            end;
-          else
-            assert faults_left < FAULTS "result that the entry does not expect";
-            result_error := true;
-          end;
-        end;
-      end;
     end;
+    checked := next_checked;
 
-    -- lane capture
+    -- I1 lane capture
     for l: 0 .. 1 do
       undefine captured[l];
       captured[l].valid := false;
@@ -793,12 +1092,39 @@ ruleset sa: sa_t; choice: 0 .. SEQ_CHOICES - 1; offer: boolean; lane: 0 .. 2 * R
       lane_fault.valid := false;
     end;
 
-    -- parser accept
-    if offer & !input.valid then
+    -- P0 accept on pd_*
+    if offer & !input.valid & used < ROB_SIZE then
       input.valid := true;
+      input.flushed := false;
       input.sa := sa;
-      input.seq := offered(choice);
+      input.seq := seq;
+      input.phase := phase_now(sa);
       packets_left := packets_left - 1;
+    end;
+
+    -- bypass contents that no C2 or write will read
+    for i: bypass_index_t do
+      if !bypass[i].valid & !isundefined(bypass[i].sa) then
+        needed := false;
+        for k: stage_index_t do
+          if k >= 2 & stage[k].valid then
+            if k = 2 & stage[k].kind = PACKET & stage[k].fill then
+              if stage[k].hit = i then
+                needed := true;
+              end;
+            end;
+            if k >= 4 & stage[k].fill then
+              if stage[k].entry = i then
+                needed := true;
+              end;
+            end;
+          end;
+        end;
+        if !needed then
+          undefine bypass[i].sa;
+          undefine bypass[i].window;
+        end;
+      end;
     end;
 
     -- init wait bound
@@ -811,15 +1137,36 @@ ruleset sa: sa_t; choice: 0 .. SEQ_CHOICES - 1; offer: boolean; lane: 0 .. 2 * R
       init_wait := 0;
     end;
 
-    -- progress bound
-    if released | drained() | lane_fault.valid | (exists u: tag_t do lane_job[u] end) then
+    -- progress, counted only while nothing moves and nothing is held outside
+    if moving | released | p1_go | head_start | init_start | drained() | !cd_ready | dispatch_count > 0 | lane_fault.valid |
+       (exists u: tag_t do lane_job[u] end) then
       quiet := 0;
     else
-      assert quiet < QUIET_LIMIT "no release for QUIET_LIMIT cycles with no lane job out";
+      assert quiet < QUIET_LIMIT "engine stuck with nothing held outside";
       quiet := quiet + 1;
     end;
 
     slot := 1 - slot;
+  end;
+
+ruleset lane: 0 .. 2 * ROB_SIZE do
+  rule "cycle"
+    lane = 0 | lane_job[(lane - 1) / 2]
+  ==>
+  var no_sa: sa_t;
+  begin
+    clock(false, no_sa, 0, lane);
+  end;
+
+  ruleset sa: sa_t; choice: 0 .. SEQ_CHOICES - 1 do
+    rule "cycle with a descriptor"
+      packets_left > 0 & choice < choices & (lane = 0 | lane_job[(lane - 1) / 2])
+    ==>
+    var offered_sa: sa_t;
+    begin
+      offered_sa := sa;
+      clock(true, offered_sa, offered(choice), lane);
+    end;
   end;
 end;
 
@@ -835,13 +1182,15 @@ invariant "the two window copies agree"
 invariant "store matches the reference when no write is in flight"
   forall s: sa_t do
     (forall k: stage_index_t do
-       k < 3 | !stage[k].valid | stage[k].sa != s | !stage[k].writes
+       k < 3 | !stage[k].valid | stage[k].sa != s | !stage[k].fill
      end)
       -> commit_copy[s] = reference[s]
   end;
 
 invariant "a pending flag belongs to an unreleased packet that passed"
   forall t: tag_t do
-    rob[t].pending -> (rob[t].state != FREE & rob[t].verdict = PASS)
+    rob[t].pending -> (rob[t].state != FREE & rob[t].passed)
   end;
 
+invariant "at most ROB_SIZE packets between acceptance and release"
+  unreleased() + (input.valid ? 1 : 0) <= ROB_SIZE;

@@ -19,6 +19,7 @@ case "${1:-}" in
 esac
 
 passed=0
+used_seconds=0
 failed=0
 
 fail() {
@@ -39,7 +40,7 @@ fi
 mkdir -p "$build" || exit 1
 
 # run NAME MODEL DEADLOCK SECONDS EXPECT [CONSTANT=VALUE ...]
-# EXPECT is pass or the message of the property that must fail.
+# EXPECT is pass or a pattern (grep -E) for the message of the property that must fail.
 run() {
   local name=$1 model=$2 deadlock=$3 seconds=$4 expect=$5
   shift 5
@@ -58,6 +59,7 @@ run() {
     sed -i "s/^  $key: [^;]*;/  $key: $value;/" "$source"
   done
 
+  local build_start=$SECONDS
   if ! rumur --threads "$threads" --deadlock-detection "$deadlock" \
        --output "$build/$name.c" "$source" > "$build/$name.rumur.log" 2>&1; then
     fail "$name: rumur rejected the model, see $build/$name.rumur.log"
@@ -65,6 +67,14 @@ run() {
   fi
   if ! cc -O2 -mcx16 -o "$build/$name" "$build/$name.c" -lpthread > "$build/$name.cc.log" 2>&1; then
     fail "$name: compile failed, see $build/$name.cc.log"
+    return
+  fi
+
+  local built=$((SECONDS - build_start))
+  used_seconds=$((used_seconds + built))
+  seconds=$((seconds - built))
+  if [ "$seconds" -le 0 ]; then
+    fail "$name: no time left after the build"
     return
   fi
 
@@ -80,14 +90,14 @@ run() {
     fail "$name: timed out after ${seconds} s"
   elif [ "$expect" = pass ]; then
     if [ "$status" -eq 0 ] && grep -q "No error found" "$log"; then
-      echo "PASS  $name: ${states:-?} states, ${took} s"
+      echo "PASS  $name: ${states:-?} states, ${took} s, built in ${built} s"
       passed=$((passed + 1))
     else
-      fail "$name: $(grep -m1 -E 'Assertion failed|deadlock|accepted twice|error:' "$log" | sed 's/^[[:space:]]*//')"
+      fail "$name: $(grep -m1 -E 'Assertion failed|[Ii]nvariant|deadlock|accepted twice|undefined|error:' "$log" | sed 's/^[[:space:]]*//')"
     fi
   else
-    if [ "$status" -ne 0 ] && grep -qF "$expect" "$log"; then
-      echo "PASS  $name fails as it must: $expect (${states:-?} states, ${took} s)"
+    if [ "$status" -ne 0 ] && grep -qE "$expect" "$log"; then
+      echo "PASS  $name fails as it must: $(grep -m1 -oE "$expect" "$log") (${states:-?} states, ${took} s)"
       passed=$((passed + 1))
     else
       fail "$name: expected \"$expect\", see $log"
@@ -110,46 +120,52 @@ model_run() {
 # DESIGN
 if [ "$design" -eq 1 ]; then
   used_seconds=0
-  model_run rpl_messages.m messages stuck pass
-  model_run rpl_messages.m messages_lanes stuck pass PACKETS=3 FAULTS=1
+  model_run rpl_messages.m messages stuck pass SUITE=1
   echo "      rpl_messages.m: ${used_seconds} s"
 
   used_seconds=0
-  model_run rpl_pipeline.m pipeline off pass
-  model_run rpl_pipeline.m pipeline_four off pass PACKETS=4 INITS=0
-  model_run rpl_pipeline.m pipeline_lanes off pass INITS=0 FAULTS=1
-  model_run rpl_pipeline.m pipeline_b3 off pass BYPASS_ENTRIES=3 WRITE_STAGE=7
-  model_run rpl_pipeline.m pipeline_b4 off pass BYPASS_ENTRIES=4 WRITE_STAGE=9
+  model_run rpl_pipeline.m pipeline off pass SUITE=1
+  model_run rpl_pipeline.m pipeline_b3 off pass BYPASS_ENTRIES=3 SEQ_CHOICES=2
+  model_run rpl_pipeline.m pipeline_b4 off pass BYPASS_ENTRIES=4 SEQ_CHOICES=2
   echo "      rpl_pipeline.m: ${used_seconds} s"
 fi
 
 # MUTANTS
 if [ "$mutants" -eq 1 ]; then
-  used_seconds=0
   run messages_m1 rpl_messages.m stuck "$mutant_limit" "commit did not get the newest window" MUTANT=1
   run messages_m2 rpl_messages.m stuck "$mutant_limit" "second cipher job for one sequence number" MUTANT=2
-  run messages_m3 rpl_messages.m stuck "$mutant_limit" "SA init flush does not match the rule" MUTANT=3
-  run messages_m4 rpl_messages.m stuck "$mutant_limit" "second cipher job for one sequence number" MUTANT=4
+  run messages_m3 rpl_messages.m stuck "$mutant_limit" \
+    "window from the other side of an SA init|SA init flush does not match the rule" MUTANT=3
+  run messages_m4 rpl_messages.m stuck "$mutant_limit" \
+    "at most ROB_SIZE packets between acceptance and release|second cipher job for one sequence number" MUTANT=4
   run messages_m5 rpl_messages.m stuck "$mutant_limit" "duplicate verdict against a packet flushed by an SA init" MUTANT=5
+  run messages_m12 rpl_messages.m stuck "$mutant_limit" "second cipher job for one sequence number" MUTANT=12
   run messages_stale rpl_messages.m stuck "$mutant_limit" "result of an earlier packet taken for this one" \
     STALE_RESULTS=1 INITS=0 FAULTS=1
 
   run pipeline_m1 rpl_pipeline.m off "$mutant_limit" "commit did not get the newest window" MUTANT=1
   run pipeline_m2 rpl_pipeline.m off "$mutant_limit" "second cipher job for one sequence number" MUTANT=2
-  run pipeline_m3 rpl_pipeline.m off "$mutant_limit" "SA init flush does not match the rule" MUTANT=3
+  run pipeline_m3 rpl_pipeline.m off "$mutant_limit" \
+    "SA init flush does not match the rule|window from the other side of an SA init" MUTANT=3
   run pipeline_m4 rpl_pipeline.m off "$mutant_limit" "second cipher job for one sequence number" MUTANT=4
   run pipeline_m5 rpl_pipeline.m off "$mutant_limit" "duplicate verdict against a packet flushed by an SA init" MUTANT=5
-  run pipeline_m6 rpl_pipeline.m off "$mutant_limit" "bypass admission refused a start" MUTANT=6
+  run pipeline_m6 rpl_pipeline.m off "$mutant_limit" "commit did not get the newest window" MUTANT=6
   run pipeline_m7 rpl_pipeline.m off "$mutant_limit" "second cipher job for one sequence number" MUTANT=7
   run pipeline_m8 rpl_pipeline.m off "$mutant_limit" "duplicate verdict against a packet flushed by an SA init" MUTANT=8
-  run pipeline_b1 rpl_pipeline.m off "$mutant_limit" "bypass admission refused a start" BYPASS_ENTRIES=1
+  run pipeline_m9 rpl_pipeline.m off "$mutant_limit" "commit did not get the newest window" MUTANT=9
+  run pipeline_m10 rpl_pipeline.m off "$mutant_limit" "SA init flush does not match the rule" \
+    MUTANT=10 DSP_STALLS=1 SEQ_CHOICES=2
+  run pipeline_m11 rpl_pipeline.m off "$mutant_limit" "engine stuck with nothing held outside" \
+    MUTANT=11 DSP_STALLS=1 SEQ_CHOICES=2
+  run pipeline_m12 rpl_pipeline.m off "$mutant_limit" "second cipher job for one sequence number" \
+    MUTANT=12 CD_STALLS=1 SEQ_CHOICES=2
+  run pipeline_b1 rpl_pipeline.m off "$mutant_limit" "a complete head was refused a start" BYPASS_ENTRIES=1
 fi
 
 # VARIANTS
 if [ "$variants" -eq 1 ]; then
-  used_seconds=0
-  run pipeline_plan_hold rpl_pipeline.m off "$model_limit" pass MUTANT=6 FULL_RATE=0
   run pipeline_b1_slow rpl_pipeline.m off "$model_limit" pass BYPASS_ENTRIES=1 FULL_RATE=0
+  run pipeline_both_stalls rpl_pipeline.m off "$model_limit" pass DSP_STALLS=1 CD_STALLS=1 SEQ_CHOICES=2
 fi
 
 echo "$passed passed, $failed failed"
