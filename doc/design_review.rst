@@ -95,8 +95,8 @@ First review
      - Pairwise compare of the eight captured tags. On a match the entry
        completes as RESULT_CONFLICT and the sticky flag is set.
      - test=lanes (same tag on two lanes in one cycle, pass and fail, in
-       every lane pair order), ``make model`` (messages_lanes,
-       pipeline_lanes)
+       every lane pair order), ``make model`` (messages and pipeline, their
+       lane fault settings)
    * - R7
      - Hold at the macro inputs was not budgeted. About 2,650 input pins on
        about 1,400 nets need 50 ps of hold on a typical-only view, and a scan
@@ -106,11 +106,12 @@ First review
      - One delay cell per macro input net, placed in the channels, counted in
        the cell and area figures, and 70 ps taken from every stage that ends
        at a macro.
-     - run records r01 and r03: each SRAM clock pin is balanced with the
-       registers, and the routed layout has 471 hold cells before 628 of the
-       2,650 SRAM input pins, with hold at +3.9 ps at FF and +17.6 ps at SS
-       at sign-off. Most hold cells (6,487 of 10,770) sit at scan inputs
-       instead.
+     - run records r01, r03 to r08: each SRAM clock pin hangs on a buffer
+       of its own that the tree balances with the registers, and the routed
+       layout of r08 has 54 hold cells before 54 of the 2,650 SRAM input
+       pins, against the 1,400 of the plan, with +16.2 ps of hold at those
+       pins at FF by the router's extraction. The stage report counts these
+       cells at every stage.
    * - R8
      - Choosing B to come nearest 50,000 cells picks 4, but with the write in
        C5 at most two entries are ever live, so two entries would be logic
@@ -155,9 +156,8 @@ and each fix is in the specification.
      - Packets of the SA in P0 at the init's C0, and every packet whose P1
        read falls between the init's C0 and its Cw, are flushed as well. The
        init is acknowledged only after Cw.
-     - test=review_cases, ``make model`` (messages, pipeline) for the P1
-       reads during the init. The models have no dispatch back-pressure, so
-       the packet held in P0 is covered by the bench only.
+     - test=review_cases, ``make model`` (messages, pipeline with its
+       dispatch stall setting), mutant pipeline_m10 (no P0 flush)
    * - 2
      - A core reset alone sweeps every window to zero and ``pd_ready`` rises
        without software. A recorded old packet of a live SA then infers high
@@ -225,7 +225,8 @@ taken after the reviews. Each fix is in the specification.
        the commit copy before its Cw, and the RTL's round robin never refills
        it earlier. No start is refused at B of 2 or more.
      - ``make model`` (pipeline, pipeline_b3, pipeline_b4, full-rate check),
-       mutant pipeline_m6, test=same_sa, test=commit_patterns
+       mutants pipeline_m6 (no supersede) and pipeline_m9 (C1 search misses
+       the C3 fill), test=same_sa, test=commit_patterns
    * - M5, M8
      - An init of SA 0 has C0 in cycle 2 and Cw in cycle 7. SA 0 seq 0 has
        its P1 in cycle 6 and is flushed but keeps its pending flag (or, in
@@ -255,10 +256,12 @@ taken after the reviews. Each fix is in the specification.
        four cycles apart.
      - mutant pipeline_b1, variant pipeline_b1_slow (``run.sh --variants``)
 
-The models also fail, as they must, on the review's faults R1, R2 and R4 and
-on an entry freed at C0 (second review case 5). They follow the rules of the
-plan and the decisions as the models were written: pending flags and tags
-freed at Cw, and bypass entries held for a fixed time.
+The models also fail, as they must, on the review's faults R1, R2 and R4, on
+an entry freed at C0 (second review case 5), and on four faults of the design
+as built: a C1 search that misses the C3 fill (M9), no flush of P0 (M10), an
+init that drops queued dispatch words (M11) and a pending flag cleared at Cw
+instead of at the release (M12). M11 and M12 show only under a port stall, and
+the bench has no case aimed at them yet.
 
 Changes made with the RTL
 =========================
@@ -271,5 +274,7 @@ the write data comes from the bypass entry, a packet flushed by the end of
 its P3 is not dispatched, the lane results take three stages, and the register
 port holds its request level until it has seen the core's acknowledge. The specification
 gives the argument for each. They have not had an independent review of their
-own yet, and the models were not updated for them. The bench runs above cover
-them as they are.
+own. The protocol models were then brought to the design as built (tags and
+flags freed at the release, the release queue, superseding bypass entries,
+three-stage lane results, port stalls) and find no counterexample with
+``make model``; the bench runs above cover the same changes at full size.

@@ -199,7 +199,8 @@ Other checks
 * ``make xcheck`` runs a short four-state simulation and fails if any
   handshake output, or the data of a valid one, is unknown once reset has
   acted. It was seen to fail on a copy with an undriven ``dsp_valid``.
-* ``make model`` runs the protocol models (see the Protocol models note).
+* ``make model`` runs the protocol models (see the Protocol models section of
+  the specification).
 * ``make equiv-placed`` proves the placed netlist equal to the RTL with
   ``scan_en`` held low.
 * ``make formal`` and ``make whitebox`` run the release queue proof and the
