@@ -236,7 +236,7 @@ begin
   end;
 end;
 
--- HELPERS
+-- FUNCTIONS
 
 -- With top 0 these give in-window, ahead and underflow verdicts, after top 5
 -- a saturating advance and a wrap into the next high half.
