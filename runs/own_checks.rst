@@ -31,7 +31,26 @@ new core edge. The scan shift fails on a simulator exit status other than 0 and 
 ``SCAN PASS``. The hold cells before SRAM inputs (design review R7) are printed as a figure and
 judged by nobody.
 
-On the final layout (r03) every check passes::
+The sign-off command now plants one fault for each of these checks in a copy
+of the project (``[[fault]]`` entries of ``signoff/rpl_engine.toml``, files in
+``tests/faults/``): M7 straps four times as wide, an M8 strap in the GDS, one
+scan input left open in the final netlist, and the dispatch queue count left
+out of reset for the four-state check. Each check passed on the clean copy and
+failed on its fault in runs s03 and s04 (``faults 4 of 4``).
+
+On the release layout (r11, run s04) every check passes::
+
+  ok   utilisation            60.1% of the core (38903.9 um2 of 64690.1 um2), at least 56%
+  ok   slvt                   1377 of 84364 cells (1.6%), at most 28%
+  ok   tracks M6              straps take 434 of 3561 tracks (12.2%), at most 25%
+  ok   tracks M7              straps take 462 of 4436 tracks (10.4%), at most 25%
+  ok   feed points VDD        88 points, 0 off the VDD M7 straps, widest pitch 28.5 um, at most 30 um
+  ok   feed points VSS        88 points, 0 off the VSS M7 straps, widest pitch 28.5 um, at most 30 um
+  figure sram_input_hold_cells 60 (driving 60 of the 2650 SRAM input pins)
+  ok   gds_layers   rpl_engine: no shape on M8, M9, V7, V8, V9
+  SCAN PASS: 16 chains
+
+On the earlier layout of r03 every check passed too::
 
   ok   utilisation            61.0% of the core (39444.0 um2 of 64690.1 um2), at least 56%
   ok   slvt                   361 of 92061 cells (0.4%), at most 28%

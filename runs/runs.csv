@@ -22,3 +22,5 @@ s02,pipelined RTL (66008 cells),sign-off (stopped),,,,,,,,final netlist unequal 
 r09,pipelined RTL (66008 cells),route,52.6,0,15.0,7180 tracks on 7032 edges over adjusted capacity; none over physical,0,12623.1,59.7,chain ends move only their own branch; equivalent to the RTL
 s03,pipelined RTL (66008 cells),sign-off,68.8,0,7.8,none over physical,0,12625,,SIGNOFF PASS with faults 4 of 4; recorded; port budgets picked 7 ps apart at FF by flow and sign-off
 r10,pipelined RTL (66008 cells),route,52.6,0,15.0,7180 tracks on 7032 edges over adjusted capacity; none over physical,0,12624.1,59.7,ECO reads the port budgets on the routed layout: 80 cells
+r11,pipelined RTL (66008 cells),route (clean checkout),52.6,0,15.0,7180 tracks on 7032 edges over adjusted capacity; none over physical,0,12624.1,60.1,built by make signoff from commit 25a43d5; DEF identical to r10
+s04,pipelined RTL (66008 cells),sign-off (make signoff),68.8,0,9.6,none over physical,0,12626,60.1,SIGNOFF PASS and own checks pass from a clean checkout; FF hold 0.4 ps short of the 10 ps aim on lane inputs
