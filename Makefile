@@ -125,7 +125,7 @@ HANDOFF_SEQ_LIBS = $(foreach vt,LVT SLVT,$(HANDOFF_CHECKS)/lib/asap7sc7p5t_SEQ_$
 handoff_libs = $(subst _SS_,_$(1)_,$(filter-out %.lib,$(SYNTH_LIBS)) $(HANDOFF_SEQ_LIBS)) \
                $(addprefix $(LIB_DIR)/,$(addsuffix .lib,$(MACROS)))
 
-.PHONY: handoff handoff-sdc handoff-check handoff-readback
+.PHONY: handoff handoff-sdc handoff-check handoff-readback handoff-timing
 handoff: $(HANDOFF_FILES)
 handoff-sdc: $(HANDOFF_MODE_SDCS)
 
@@ -218,6 +218,24 @@ handoff-check: $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNER
 handoff-readback: handoff-check $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECKS)/ports_model_$(mode)_$(corner).tsv))
 	/usr/bin/python3 scripts/handoff/compare_ports.py --reports $(HANDOFF_CHECKS) --signoff $(HANDOFF_SIGNOFF) \
 	  --tolerance 10 --exempt core_rst_n reg_rst_n --out $(HANDOFF_CHECKS)/readback.rst
+
+# FLAT TIMING
+# Worst setup and hold slack of the final netlist with the hand-off parasitics and constraints,
+# in a plain timer, for each mode and corner.
+define handoff_timing_rule
+$(HANDOFF_CHECKS)/timing_$(1)_$(2).tsv: $(HANDOFF_DIR)/$(DESIGN)_$(1)_$(2).sdc $(HANDOFF_DIR)/$(DESIGN).v \
+    $(HANDOFF_DIR)/$(DESIGN)_$(2).spef $(subst _SS_,_$(2)_,$(HANDOFF_SEQ_LIBS)) scripts/handoff/timing.tcl
+	mkdir -p $(HANDOFF_CHECKS)
+	HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_SDC=$(HANDOFF_DIR)/$(DESIGN)_$(1)_$(2).sdc HANDOFF_TOP=$(DESIGN) \
+	HANDOFF_LIBS='$(call handoff_libs,$(2))' HANDOFF_NETLIST=$(HANDOFF_DIR)/$(DESIGN).v \
+	HANDOFF_SPEF=$(HANDOFF_DIR)/$(DESIGN)_$(2).spef HANDOFF_REPORTS=$(HANDOFF_CHECKS) \
+	  sta -no_init -threads $(HANDOFF_THREADS) -exit scripts/handoff/timing.tcl > $(HANDOFF_CHECKS)/timing_$(1)_$(2).log 2>&1 \
+	  || { tail -n 5 $(HANDOFF_CHECKS)/timing_$(1)_$(2).log; exit 1; }
+	grep -hE '^(Worst|Timing)' $(HANDOFF_CHECKS)/timing_$(1)_$(2).log
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_timing_rule,$(mode),$(corner)))))
+
+handoff-timing: $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECKS)/timing_$(mode)_$(corner).tsv))
 
 clean:
 	rm -rf $(SYNTH_DIR) $(BUILD)/equiv $(PNR_DIR) $(PLATFORM_DIR) $(PLATFORM_OK) $(SIGNOFF_OUT)

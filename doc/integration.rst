@@ -1,0 +1,547 @@
+=============================
+rpl_engine integration notes
+=============================
+
+``rpl_engine`` is the inbound IPsec ESP anti-replay and commit engine of one
+200 Gb/s port. It is a hard block on ASAP7 with the metal stack cut to M7, laid
+out flat with 22 SRAM macros and 84,364 placed cells (s04), 286.038 um wide and
+230.040 um tall. The chip carries four of them. What the block does at its
+ports is specified in the *rpl_engine interface* document, and these notes
+cover what the chip needs to place, connect, time, clock, test and supply it.
+
+Every figure below names the run that it comes from. The layout is the release
+layout r11, built from a clean checkout, and it was signed off in run s04.
+Figures marked h01 were measured on r11 by the hand-off targets (``make
+handoff``, ``handoff-check``, ``handoff-readback`` and ``handoff-timing``) with
+the router's extraction.
+
+Views
+=====
+
+``make handoff`` writes the views into ``build/handoff`` from the final layout.
+It never rebuilds the layout itself when called with ``-o build/pnr/final.def
+-o build/pnr/final.gds -o build/pnr/routed.odb -o build/pnr/final.v``.
+
+==============================  ==================================================
+file                            content
+==============================  ==================================================
+``rpl_engine.gds``              routed layout with the cells merged, M1 to M7
+``rpl_engine.lef``              abstract: signal pins on the edges, VDD and VSS on
+                                the M7 straps, obstruction over the whole block on
+                                M1 to M7
+``rpl_engine.v``                final netlist with the scan chains stitched, the
+                                clock tree and the hold cells
+``rpl_engine_SS.lib``           timing model at SS (0.63 V, 100 C)
+``rpl_engine_FF.lib``           timing model at FF (0.77 V, 0 C)
+``rpl_engine_SS.spef``          parasitics for SS
+``rpl_engine_FF.spef``          parasitics for FF
+``rpl_engine_func_SS.sdc``      constraints of the functional mode at SS
+``rpl_engine_func_FF.sdc``      constraints of the functional mode at FF
+``rpl_engine_shift_SS.sdc``     constraints of the scan shift mode at SS
+``rpl_engine_shift_FF.sdc``     constraints of the scan shift mode at FF
+``rpl_engine_scan.tsv``         the 16 scan chains traced through the netlist
+``rpl_engine_feed_points.tsv``  the M7 feed points of VDD and VSS
+``trim_stack.tcl``              the script that cuts the kit's platform to M7
+==============================  ==================================================
+
+Each timing model and each SPEF comes from a session that loads one corner
+only. With both corners loaded the fast model was given the slow clock to
+output delay, which would hide hold misses at the chip. The models are written
+from the flow's constraints, which leave ``scan_en`` and ``test_mode`` free, so
+one model carries the arcs of both modes.
+
+Corners and modes
+-----------------
+
+The block is timed at SS (0.63 V, 100 C) for setup and at SS and FF (0.77 V,
+0 C) for hold, with 5% OCV on cells and nets and 10% on the macros, 35 ps of
+setup and 8 ps of hold uncertainty. There are two modes:
+
+======  =========  ===========  ==================================================
+mode    scan_en    test_mode    clocks
+======  =========  ===========  ==================================================
+func    0          0            core_clk 1.176 ns (850 MHz), reg_clk 5.0 ns,
+                                asynchronous to each other
+shift   1          1            both clock ports at 10 ns
+======  =========  ===========  ==================================================
+
+Extraction
+----------
+
+The SPEFs come from the router's extraction with the platform's RC rules cut to
+seven layers, and the timing models are timed on those same parasitics. The
+platform has a single set of RC rules, so the SS and FF files hold the same
+parasitics and the corners differ in the cells' delays only.
+
+Sign-off extracts on its own with OpenRCX, and reads the same trimmed rules at
+every corner. On r11 it reads 6.2% less capacitance in total than the hand-off
+SPEF (277.6 against 296.1 pF) and 11% less on the median net, and puts 40% of it
+to ground against the router's 60% (h01, ``scripts/extraction/compare_spef.py``
+on the two SS files). Wire resistance agrees to the digit, and the fitted via
+resistance within 0.7 ohm a cut. Run x01 traced this split to the two
+extractors, not to the rules. Either extraction represents the seven-layer
+stack, and neither was checked against a field solver. The hand-off views take
+the router's, which gives the paths more delay than sign-off's, so their setup
+slack is lower and their hold slack higher. Timing closes on both (see Timing
+below).
+
+Timing
+------
+
+``make handoff-timing`` times the hand-off netlist with the SPEF and the
+hand-off SDC of each mode and corner in a plain OpenSTA session. It fails on
+any warning or error while reading, on a missing or empty input and on a
+negative slack. Worst slack in ps, on the hand-off SPEF (h01) and in sign-off
+with its own extraction (s04):
+
+======  ======  ===========  ===========  ===========  ===========
+mode    corner  setup, h01   setup, s04   hold, h01    hold, s04
+======  ======  ===========  ===========  ===========  ===========
+func    SS      +53.3        +68.8        +22.8        +15.7
+func    FF      +347.8       +348.3       +15.0        +9.6
+shift   SS      +271.6       +285.2       +22.8        +15.7
+shift   FF      +693.4       +699.6       +15.0        +9.6
+======  ======  ===========  ===========  ===========  ===========
+
+The worst setup path of the functional mode at SS runs from
+``u_ingress.g_capture[4].decode_q[9]`` to ``u_ingress.result_error`` in both.
+The worst hold paths are lane result inputs into their capture flops, from
+``lr7_data[4]`` at SS and ``lr6_data[47]`` at FF on the hand-off SPEF, and
+``lr3_data[37]`` at both corners in sign-off. In the shift mode the worst setup
+paths cross from ``reg_clk`` to ``core_clk`` (``u_reg_port.cap_wdata`` into
+``u_rob``) under the max delay of one ``core_clk`` period.
+
+The router placed 3,227 hold cells (r11): 60 before 60 SRAM input pins, 1,050
+before 1,013 scan inputs and 2,117 on other paths. Its last hold repair pads
+every end under 15 ps at FF on its own extraction, which is why the worst FF
+hold on the hand-off SPEF is exactly +15.0 ps.
+
+Constraints
+-----------
+
+The port budgets count from the mean clock arrival at the block's registers.
+Our constraints express that with a reference pin, a register clock pin near the
+mean, which the chip cannot use. The hand-off SDCs therefore give every port
+delay as a plain number from the clock port, one file for each mode and corner,
+because the mean arrival differs between SS and FF. The timer counts a max
+delay from the reference pin's late arrival and a min delay from its early one.
+An input's max delay is thus the budget plus the late arrival and its min delay
+the early arrival. An output's max delay is the budget less the late arrival
+and its min delay the early arrival negated. On r11 (h01):
+
+==========  ======  ===================================  ==================  ==================
+clock       corner  reference pin (CLK of)               late arrival (ps)   early arrival (ps)
+==========  ======  ===================================  ==================  ==================
+core_clk    SS      ``u_precheck.p2_handle[45]``         353.5               304.9
+reg_clk     SS      ``u_reg_port.reg_rdata[2]``          106.3               86.9
+core_clk    FF      ``u_reg_port.replay_count[16]``      213.0               182.9
+reg_clk     FF      ``u_reg_port.reg_rdata[0]``          60.5                50.4
+==========  ======  ===================================  ==================  ==================
+
+For example ``pd_data`` carries ``-max 823.489`` and ``-min 304.886`` from
+``core_clk`` at SS, and ``cd_data`` carries ``-max 116.511`` and ``-min
+-304.886``. The files keep the driving cell (BUFx4_ASAP7_75t_L) and the 5 fF
+load of the budgets, the case analysis of the mode, the derates and the
+exceptions, and source nothing.
+
+``make handoff-check`` reads each of them into a plain OpenSTA session with the
+hand-off netlist and SPEF of its corner. It fails on any warning or error while
+reading (an object that matches nothing, an unknown command, a net missing from
+the SPEF), on a reference pin or helper left in the file, and where
+``check_setup`` finds other unconstrained ends than the source constraints do.
+All four files pass, and their port slacks agree with those of the reference
+pins within 0.01 ps (h01). Given a copy of the SS functional file with one line
+naming a port that the block does not have, the check failed as it should
+(h01)::
+
+  FAIL read: Warning 366: bad_func_SS.sdc line 803, port 'pd_data[128]' not found.
+  SDC check FAIL: bad_func_SS.sdc, 1 problems
+
+Shift mode needs one setting in the chip's timer. OpenSTA stops the clock at a
+clock gate whose SE is held at 1 while its ENA is unknown, because the falling
+arc from CLK to GCLK of ICGx1_ASAP7_75t_L carries the condition ``(ENA) + (!ENA
+* SE)``. With the kit's libraries the shift mode clock then reaches only 109 of
+the 11,641 core_clk registers and 11 of the 67 reg_clk registers, and leaves
+all 16 scan inputs untimed (h01). Our timing sessions read copies of the
+sequential libraries with that one condition removed, as the sign-off command
+does, and then reach every register. The chip needs the same, or a timer that
+evaluates the condition fully.
+
+Pins and edges
+==============
+
+Every signal pin lies on the die edge, 70 to 84 nm deep, on a track clear of the
+power straps of its layer. The layers are those that run across the edge, with
+M7 added where a pin has to cross a macro row. Positions and layers are those
+of the final DEF of r11.
+
+=====  =====================================  ======  ============  =============================
+edge   ports                                  pins    layer         position along the edge (um)
+=====  =====================================  ======  ============  =============================
+west   ``pd_valid``, ``pd_ready``,            130     M4            y 20.7 to 209.3
+       ``pd_data``
+north  ``dsp_valid``, ``dsp_ready``,          130     M5            x 4.2 to 65.5
+       ``dsp_data``
+north  ``lr0_*`` to ``lr7_*``                 392     M5 and M7     x 70.0 to 283.8
+                                                      in turn
+east   ``cd_valid``, ``cd_ready``,            130     M6            y 85.3 to 144.7
+       ``cd_data``
+south  register port, ``scan_in[15]``,        85      M5            x 2.3 to 57.4
+       ``scan_out[15]``
+south  ``core_clk``, ``core_rst_n``,          6       M5            x 58.6 to 67.0
+       ``reg_clk``, ``reg_rst_n``,
+       ``scan_en``, ``test_mode``
+south  ``scan_in[14:0]``, ``scan_out[14:0]``  30      M5 and M7     x 73.3 to 280.5
+=====  =====================================  ======  ============  =============================
+
+The clock pins are ``core_clk`` at x = 58.6 um and ``reg_clk`` at x = 61.9 um,
+both on M5 at the south edge. The pin shapes are 0.024 x 0.084 um on M5,
+0.084 x 0.024 um on M4, 0.070 x 0.032 um on M6 and 0.032 x 0.070 um on M7.
+
+The core sits 1.08 um inside the die on every side, so no cell lies nearer the
+edge than that. The two macro rows are flush with the north and south core
+edges, with a halo of 1 um around each macro. The power straps end 1.07 um
+inside the north and south die edges. The abstract obstructs M1 to M7 over the
+whole block, and the stack has no layer above M7, so no chip wire crosses the
+block. The chip's wires reach the pins from outside the outline.
+
+Interfaces and budgets
+----------------------
+
+============================  =====  ==================  ===================
+interface                     edge   clock               budget, in and out
+============================  =====  ==================  ===================
+parser descriptors            west   core_clk            0.47 ns
+dispatch                      north  core_clk            0.53 ns
+lane results (inputs only)    north  core_clk            0.59 ns
+commit descriptors            east   core_clk            0.47 ns
+register port                 south  reg_clk             2.0 ns
+clocks, resets, test          south  shift clocks        2.0 ns in shift
+============================  =====  ==================  ===================
+
+Each budget is the delay outside the block, counted from the mean clock arrival
+at the block's registers, with a BUFx4_ASAP7_75t_L LVT driver and a 5 fF load.
+The min delays are 0. In the functional mode ``scan_in`` and ``scan_out`` are
+false paths, and each reset pin is bounded by a max delay of one period of its
+clock that ignores clock latency.
+
+Clocks
+======
+
+The chip drives ``core_clk`` and ``reg_clk`` directly, and the block has no
+clock output. Both trees were built by the router and balanced for the
+registers, with the SRAM clock pins hung on the register tree. Measured at every
+register clock pin but the macros', on r11 with the hand-off SPEF (h01):
+
+=========  ======  =========  ===========  =========  ===========  ============
+clock      corner  registers  earliest     mean       latest       spread of
+                              (ps)         (ps)       (ps)         means (ps)
+=========  ======  =========  ===========  =========  ===========  ============
+core_clk   SS      11,641     279.6        329.2      380.8        57.6
+reg_clk    SS      67         85.4         96.4       107.2        2.6
+core_clk   FF      11,641     168.9        198.0      234.2        36.7
+reg_clk    FF      67         49.1         55.4       61.5         2.5
+=========  ======  =========  ===========  =========  ===========  ============
+
+Earliest is the early arrival with the 5% derate, latest the late one, and mean
+the mean of each pin's midpoint, which is what the budgets count from. The
+spread is that of the midpoints, the skew the chip sees across the block.
+
+The router's report on the routed stage of r11, with its own extraction, takes
+the late arrival at SS and the early one at FF at 11,663 register clock pins. It
+gives ``core_clk`` an insertion delay of 317.1 to 381.0 ps at SS (mean 353.4 ps,
+skew 63.9 ps) and 167.8 to 201.6 ps at FF (skew 33.7 ps), and ``reg_clk`` 104.3
+to 107.2 ps at SS and 49.1 to 52.4 ps at FF. Its SS mean is a late arrival, so
+it lies above the mean of midpoints in the table. The 22 SRAM clock pins lie
+15.2 to 36.3 ps before the registers' mean late arrival at SS (r11). Sign-off
+measured the mean ``core_clk`` arrival at 328.6 ps at SS and 198.7 ps at FF with
+a skew of 51.7 ps and 38.1 ps, the mean ``reg_clk`` arrival at 97.2 ps and 55.8
+ps, and held the registers on port paths within 23.9 ps of the mean (s04, its
+own extraction).
+
+The chip must balance its own registers that talk to the block against the
+block's mean arrival, not against the clock pin. A chip register whose clock
+arrives at the time of the block's ``core_clk`` pin plus 329.2 ps at SS meets
+the budgets as written. The mean moves from 329.2 ps at SS to 198.0 ps at FF,
+so a neighbour balanced at SS must be checked for hold at FF with the FF files.
+``reg_clk`` is asynchronous to ``core_clk`` inside the block and needs no
+balance against it.
+
+Resets
+======
+
+``core_rst_n`` and ``reg_rst_n`` are active low. Each is sampled by a two-flop
+synchroniser in its own domain, for assertion and release, so every port output
+changes only on a clock edge. Both clocks must run during a reset.
+
+==============  ==========================  ==================================================
+reset           minimum length              what it does alone at the ports
+==============  ==========================  ==================================================
+``core_rst_n``  4 ``core_clk`` cycles       ``pd_ready``, ``dsp_valid`` and ``cd_valid`` fall
+                                            just after the second edge that samples the reset
+                                            low, so transfers can still complete at those two
+                                            edges. Packets in flight are lost, and lane
+                                            results for earlier tags raise RESULT_ERROR.
+                                            ``pd_ready`` stays low until the window sweep has
+                                            ended (512 to 516 cycles after the reset) and
+                                            software has set ENABLE. The register port keeps
+                                            running and completes a pending access after the
+                                            reset.
+``reg_rst_n``   4 ``reg_clk`` cycles        ``reg_ack`` is low and no request is taken. The
+                                            core and its traffic are not affected, and an
+                                            access already passed to the core completes there
+                                            without an acknowledge.
+==============  ==========================  ==================================================
+
+The resets may be applied alone or together, in any order and from any state.
+The interface document (section Resets) gives the edge by edge behaviour and the
+access bounds after a reset. In test, ``test_mode`` holds both synchroniser
+outputs released. The reset pins have no fixed phase, so each is bounded by one
+period of its clock to the synchroniser's first stage and has no hold check.
+
+Test
+====
+
+``scan_en`` and ``test_mode`` must be held low in functional operation and high
+while the chains shift, with both clocks at 100 MHz. The block is fully scanned
+with 16 chains on ``scan_in[15:0]`` and ``scan_out[15:0]``. Chain 15 holds the
+``reg_clk`` flops and is shifted by ``reg_clk``, and chains 0 to 14 hold the
+``core_clk`` flops. The macros and the four reset synchroniser flops are in no
+chain.
+
+Traced through the final netlist from each ``scan_in`` to its ``scan_out``
+(h01, ``rpl_engine_scan.tsv``):
+
+=========  ==========  =======  ========
+chain      clock       flops    inverted
+=========  ==========  =======  ========
+0          core_clk    776      yes
+1          core_clk    775      yes
+2 to 10    core_clk    776      no
+11         core_clk    776      yes
+12 to 14   core_clk    776      no
+15         reg_clk     65       yes
+=========  ==========  =======  ========
+
+That is 11,704 flops. The scan flops (SDFHx1 to SDFHx4) have an inverting
+output, and some scan connections pass through inverters, most of them added by
+the router's timing repair. A chain delivers its pattern inverted where the
+flops and inverters on it add up to an odd number. Chains 1 and 15 are inverted
+by their odd length, and chains 0 and 11 by the 69 and 13 inverters on their
+scan paths. Which chains are inverted can change from one layout to the next, so
+the test program must take the polarity of each chain from the
+``rpl_engine_scan.tsv`` of the same release.
+
+The lengths and the first and last flop of each chain agree with those that the
+stitcher reported after the clock tree, and a shift simulation of the final
+netlist passed every chain and found the same four chains inverted (own checks
+after s04, on r11). Capture, with ``test_mode`` high and ``scan_en`` low, was
+not timed as a mode of its own. It differs from the functional mode in the reset
+synchronisers, which ``test_mode`` holds released.
+
+Power
+=====
+
+Grid
+----
+
+M1 and M2 carry the rails along the rows. M5 straps run vertically over the
+cells and the macros, whose supply pins are M4 bars, M6 straps run horizontally,
+and M7 straps run vertically as the top layer. Figures from the grid script and
+the final DEF of r11:
+
+=====  ==========  ==========  ==================  ==============  ===============
+layer  direction   width (um)  pitch per net (um)  straps per net  share of tracks
+=====  ==========  ==========  ==================  ==============  ===============
+M1     rows        0.018       0.54                one rail for
+                                                   two rows
+M2     rows        0.018       0.54                as M1
+M5     vertical    0.120       3.6                 81 VDD, 80 VSS
+M6     horizontal  0.288       7.296               31              12.2%
+M7     vertical    0.544       13.568              21              10.4%
+=====  ==========  ==========  ==================  ==============  ===============
+
+The M6 and M7 shares are the own check after s04 (434 of 3,561 and 462 of 4,436
+tracks), against the limit of 25%. The VDD and VSS straps of M7 alternate,
+6.8 um apart.
+
+The chip feeds VDD and VSS on the M7 straps. We take 88 feed points per net, on
+every second strap of each net (27.1 um apart across the straps) at eight
+heights 28.5 um apart along them, so no point is more than 30 um from the next.
+The list is in ``build/pnr/feed_points.tsv``, copied to
+``rpl_engine_feed_points.tsv``, and the same points are the power sources of
+the sign-off configuration (``signoff/rpl_engine.toml``, ``[power]`` sources).
+The chip grid must connect to the block's M7 straps at least at these points,
+and the drop of the chip grid up to them adds to the block's own.
+
+Static IR drop
+--------------
+
+From the sign-off run s04, at TT (0.70 V) on the bench's workload run
+(``test=workload,seed=1``), with ideal supplies at the 88 feed points of each
+net:
+
+=====  ==========  ========  ===================================================
+rail   drop        limit     worst point
+=====  ==========  ========  ===================================================
+VDD    1.59%       3%        11.1 mV at ``u_rob.u_desc_hi.u_macro``
+                             (276.6, 125.9 um)
+VSS    1.54%       3%        10.8 mV at ``u_rob.u_desc_lo.u_macro``
+                             (276.6, 101.9 um)
+=====  ==========  ========  ===================================================
+
+The analysis assumes every macro accessed in every cycle, at 3 mW for each
+256x128 macro and 1.5 mW for each 256x64 or 128x64 macro. The cells draw what
+the workload's activity gives them. The drop is worst at the two ROB descriptor
+macros at the east end, which sit between M7 straps near the block's east edge.
+
+The power figure of s04 is 122.6 mW, of which 110.5 mW is in the macros. The
+sign-off command adds the stated figure to each macro on top of the power that
+its Liberty view gives at the workload's activity:
+
+==========================================================  =========
+part                                                        mW
+==========================================================  =========
+stated figures, 16 x 3.0 + 4 x 1.5 + 2 x 1.5                57.0
+internal power of the macros' views (22 x 2.3)              50.6
+leakage of the macros' views (22 x 0.13)                    2.8
+switching at the macro pins                                 0.1
+macros                                                      110.5
+standard cells, clock tree included                         12.1
+block                                                       122.6
+==========================================================  =========
+
+The stated figures stand for the macros' access power, and the views' own
+internal power comes on top of them, so the macro figure and the drop err high.
+
+Metal stack
+===========
+
+The chip's stack ends at M7. ``trim_stack.tcl`` builds the platform from the
+installed kit: it copies the kit's platform and removes every layer above M7
+from the technology LEF, with every via and via rule that names one of them,
+and removes the same layers from the routing tracks, the layer and via RC of
+the estimates and the extraction rules (a table goes if its metal or a metal
+that it lies under is above M7). It changes no other value, so the kit's DRC
+and LVS decks apply as shipped. The GDS of r11 has no shape on M8, M9, V7, V8
+or V9 (own check after s04).
+
+What rests on estimates
+=======================
+
+* The macros have a typical timing view only. At SS and FF their delays are
+  the typical ones with a 10% derate, and every path into or out of a macro is
+  an estimate. The worst hold path into a macro has 14.2 ps of slack at FF
+  (s04, into ``u_store.g_bank[0].g_slice[1].u_pre_win.u_macro``).
+* The macros' power is what their views and the stated access figures give,
+  and the activity comes from a simulation without cell delays, so glitch power
+  is left out.
+* SS and FF share one set of RC rules.
+
+Not run
+=======
+
+* The sign-off DRC ran on 140 of the die's 696 windows, as the command does for
+  a die of this size (s04).
+* No timing with ``test_mode`` high and ``scan_en`` low (capture), and no
+  timing of the block inside a chip.
+* LVS traced the GDS's metal and vias to the cells' pins with the macros as
+  black boxes. ASAP7 has no LVS deck, so no device was extracted.
+* The release run of the sign-off command on r11 (s05) is not reflected here.
+
+Timing model read-back
+======================
+
+``make handoff-readback`` loads what chip integration gets: the technology LEF,
+the abstract, the timing model of one corner and a top netlist with one
+instance of the block, whose pins it takes from the abstract. It then reads the
+hand-off SDC of the mode and corner and times the ports. The same SDC is timed
+flat on the hand-off netlist and SPEF (``make handoff-check``), and the source
+constraints with their reference pins on the final layout.
+
+Worst port slack of each interface in the functional mode, in ps. "Flat, pin"
+is the source constraints with their reference pins, "flat, SDC" the hand-off
+SDC on the netlist and SPEF, "model" the hand-off SDC on the timing model, all
+with the router's extraction (h01). The sign-off column is s04 with its own
+extraction. For an output it is exact. For an input it is the worst of the
+endpoints whose worst path starts at that input, which can miss a path.
+
+=====================  ==========  ========  =========  =========  ======
+ports                  check       sign-off  flat, pin  flat, SDC  model
+=====================  ==========  ========  =========  =========  ======
+pd_valid, pd_data      setup SS    +142.0    +127.6     +127.5     +122.9
+pd_ready               setup SS    +213.7    +207.0     +207.0     +203.8
+dsp_valid, dsp_data    setup SS    +185.5    +174.4     +174.4     +171.6
+dsp_ready              setup SS    +220.5    +214.0     +214.0     +214.1
+lrN_valid, lrN_data    setup SS    +190.3    +178.4     +178.4     +177.3
+cd_valid, cd_data      setup SS    +249.3    +245.5     +245.5     +241.9
+cd_ready               setup SS    +152.3    +150.1     +150.1     +151.3
+reg_* inputs           setup SS    +2746.6   +2744.6    +2744.6    +2743.7
+reg_ack, reg_rdata     setup SS    +2779.4   +2779.3    +2779.3    +2778.2
+core_rst_n, reg_rst_n  setup SS    +778.8    +777.1     +777.1     +1057.8
+pd_valid, pd_data      hold SS     +31.6     +33.3      +33.3      +31.4
+lrN_valid, lrN_data    hold SS     +15.7     +22.8      +22.8      +23.5
+cd_ready               hold SS     +56.4     +56.3      +56.3      +47.0
+reg_* inputs           hold SS     +40.2     +41.1      +41.1      +40.6
+pd_valid, pd_data      hold FF     +13.6     +15.0      +15.0      +12.9
+pd_ready               hold FF     +135.1    +136.6     +136.6     +138.5
+dsp_valid, dsp_data    hold FF     +48.3     +50.2      +50.2      +51.9
+dsp_ready              hold FF     +64.2     +61.4      +61.4      +60.4
+lrN_valid, lrN_data    hold FF     +9.6      +15.0      +15.0      +13.3
+cd_valid, cd_data      hold FF     +52.5     +52.4      +52.4      +54.1
+cd_ready               hold FF     +27.7     +27.2      +27.2      +21.9
+reg_* inputs           hold FF     +15.4     +15.5      +15.5      +14.8
+reg_ack, reg_rdata     hold FF     +36.9     +37.3      +37.3      +37.7
+=====================  ==========  ========  =========  =========  ======
+
+The full table, with the shift mode and every check at both corners, is written
+to ``build/handoff/checks/readback.rst``. What the columns show:
+
+* The plain numbers reproduce the reference pins. Port by port, the flat slacks
+  of the hand-off SDCs lie within 0.01 ps of those of the source constraints in
+  all four files (h01).
+* The model follows flat timing within a few ps. Port by port in the
+  functional mode it is at most 6.2 ps optimistic (``lr6_data[17]`` hold at SS)
+  and at most 14.9 ps pessimistic (``cd_data[75]`` setup at SS). The optimistic
+  ports are lane results, whose pins sit at the north edge above the pre-check
+  macro row, so a long wire lies between pin and first cell (19 fF on
+  ``lr6_data[17]``, 23 fF on ``lr7_data[28]``, h01). The model lumps such a wire
+  into its pin capacitance and arcs, which is the likely cause, but we have not
+  traced the difference further. In the shift mode the model is up to 86.7 ps
+  pessimistic (``cd_valid`` setup at SS), because one model serves both modes
+  and keeps the functional paths that the shift mode's case analysis cuts.
+* The reset pins are the exception, 280.7 ps optimistic at SS and 173.7 ps at
+  FF. Their bound is a max delay that ignores clock latency, while the model's
+  setup arcs carry the clock tree's insertion delay. At the chip they must be
+  timed on the flat netlist, or with the bound shortened by the insertion delay.
+* Sign-off agrees with flat timing within 3 ps on most rows. It reads more setup
+  slack where the paths carry long wires or a large fanout, up to 14.5 ps more
+  on ``pd_valid`` (into the input stage's clock gate enable), 11.9 ps on the
+  lane results and 11.1 ps on ``dsp_data`` at SS, and 15.5 ps more on the
+  block's worst internal path. It reads less hold slack on the lane results,
+  7.1 ps at SS and 5.4 ps at FF. Both follow from the extraction, since
+  sign-off's reads 6.2% less capacitance and its paths are faster.
+* The lane result hold path with the largest gap is ``lr3_data[37]``, a single
+  weak input buffer (HB1xp67_ASAP7_75t_L) that drives the capture flop. Its load
+  is 7.0 fF in sign-off's extraction against 8.9 fF in the router's, and its
+  delay at SS 58.3 ps against 68.5 ps, which leaves 15.7 ps of hold slack in
+  s04 and 26.8 ps on the hand-off SPEF (h01). The reference pin's early arrival
+  and the capture clock differ by less than 2 ps. A chip that times the block
+  on the hand-off SPEF or model therefore sees up to 11 ps more hold slack on
+  these inputs than sign-off does.
+* The ``dsp_ready`` hold row goes the other way, 9.2 ps more in sign-off at SS,
+  because the sign-off column misses a path there. Flat timing finds the worst
+  ``dsp_ready`` hold path at ``u_precheck.queue_count[1]`` (+130.0 ps), whose own
+  worst hold path in sign-off starts at that register, so the column shows the
+  next endpoint, ``u_precheck.queue_head`` (+139.2 ps, +142.1 ps flat).
+
+The model's clock to output arcs are written without the 5% derates, while its
+setup and hold arcs hold them. The hand-off SDCs set the derates, so a chip that
+reads them derates the model's output arcs as flat timing does. A chip that
+brings its own constraints must apply the same 5% to the block's cell arcs. The
+target fails when a model slack lies more than 10 ps above the flat one, with
+the reset pins left out. On a copy of the model's slacks with one hold slack
+raised by 20 ps it failed as it should (h01)::
+
+  FAIL func FF pd_data[7] hold: model +35.3, flat +16.7
+  Read-back FAIL: 1 port slacks of the model over 10.0 ps above flat timing, or missing
