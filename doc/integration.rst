@@ -10,7 +10,8 @@ ports is specified in the *rpl_engine interface* document, and these notes
 cover what the chip needs to place, connect, time, clock, test and supply it.
 
 Every figure below names the run that it comes from. The layout is the release
-layout r11, built from a clean checkout, and it was signed off in run s04.
+layout r11, built from a clean checkout, and it was signed off in run s04 and
+again with the release bars in run s05, which gave the same figures.
 Figures marked h01 were measured on r11 by the hand-off targets (``make
 handoff``, ``handoff-check``, ``handoff-readback`` and ``handoff-timing``) with
 the router's extraction.
@@ -447,7 +448,6 @@ Not run
   timing of the block inside a chip.
 * LVS traced the GDS's metal and vias to the cells' pins with the macros as
   black boxes. ASAP7 has no LVS deck, so no device was extracted.
-* The release run of the sign-off command on r11 (s05) is not reflected here.
 
 Timing model read-back
 ======================

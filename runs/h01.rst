@@ -134,8 +134,6 @@ Power, VDD / VSS drop                             122.7 mW, 1.59% /    122.6 mW,
 Not run or not checked
 ----------------------
 
-* The release run of the sign-off command on r11 (s05), which will follow on the
-  same layout.
 * Capture (``test_mode`` high, ``scan_en`` low) as a timing mode, and any timing
   of the block inside a chip.
 * The shift mode figures with the kit's unmodified libraries (the clock reaches

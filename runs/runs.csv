@@ -24,3 +24,5 @@ s03,pipelined RTL (66008 cells),sign-off,68.8,0,7.8,none over physical,0,12625,,
 r10,pipelined RTL (66008 cells),route,52.6,0,15.0,7180 tracks on 7032 edges over adjusted capacity; none over physical,0,12624.1,59.7,ECO reads the port budgets on the routed layout: 80 cells
 r11,pipelined RTL (66008 cells),route (clean checkout),52.6,0,15.0,7180 tracks on 7032 edges over adjusted capacity; none over physical,0,12624.1,60.1,built by make signoff from commit 25a43d5; DEF identical to r10
 s04,pipelined RTL (66008 cells),sign-off (make signoff),68.8,0,9.6,none over physical,0,12626,60.1,SIGNOFF PASS and own checks pass from a clean checkout; FF hold 0.4 ps short of the 10 ps aim on lane inputs
+h01,pipelined RTL (66008 cells),hand-off views on r11,53.3,0,15.0,,,,,stand-alone SDCs read cleanly; read-back within 10 ps of flat timing; flat timing on the hand-off SPEF closes at SS and FF
+s05,pipelined RTL (66008 cells),sign-off (release),68.8,0,9.6,none over physical,0,12626,60.1,SIGNOFF PASS with --release on r11: release 1.0
