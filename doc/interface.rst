@@ -112,7 +112,8 @@ the order of acceptance, unless a core reset removes it first. A descriptor
 that passes the pre-check is dispatched exactly once on ``dsp_*``, in the same
 order, before its release. Rejected descriptors are not dispatched, and an SA
 init can flush a packet before or after its dispatch (see Where requests
-meet).
+meet). The release says which, in the dispatched bit of the commit
+descriptor.
 
 Each accepted descriptor takes a reorder buffer tag. Tags are given out in
 order of acceptance, rejects included, starting from 0 after a core reset and
@@ -186,7 +187,8 @@ bits     field        content
 ======== ============ ======================================
 2:0      disposition  code from the table below
 11:3     sa           SA index
-40:12    reserved     driven 0
+12       dispatched   1 when the packet was sent on ``dsp_*``
+40:13    reserved     driven 0
 127:41   handle       the descriptor's 87-bit handle
 ======== ============ ======================================
 
@@ -196,25 +198,41 @@ Dispositions
 Only PASS means that the packet is accepted. Every other code tells the packet
 buffer to drop the packet.
 
-==== ================ ===================================================================
-code name             meaning
-==== ================ ===================================================================
-0    PASS             ICV passed and the packet was new at commit, so the window took it
-1    REPLAY           rejected at pre-check: window bit set, older than top minus 511, or
-                      the inferred high half would leave the 32-bit range
-2    DUPLICATE        rejected at pre-check: a packet of the same SA and the same 32-bit
-                      sequence number was still pending
-3    ICV_FAIL         the lane reported an ICV fail
-4    LATE_REPLAY      ICV passed, but the commit re-test found the bit set or the ESN
-                      older than top minus 511
-5    SA_INIT          flushed by an SA init, dispatched or not
-6    RESULT_CONFLICT  two or more lanes returned the packet's tag in one cycle
-7    (unused)         never driven
-==== ================ ===================================================================
+==== ================ ========== ========================================================
+code name             dispatched meaning
+==== ================ ========== ========================================================
+0    PASS             1          ICV passed and the packet was new at commit, so the
+                                 window took it
+1    REPLAY           0          rejected at pre-check: window bit set, older than top
+                                 minus 511, or the inferred high half would leave the
+                                 32-bit range
+2    DUPLICATE        0          rejected at pre-check: a packet of the same SA and the
+                                 same 32-bit sequence number was still pending
+3    ICV_FAIL         1          the lane reported an ICV fail
+4    LATE_REPLAY      1          ICV passed, but the commit re-test found the bit set or
+                                 the ESN older than top minus 511
+5    SA_INIT          0 or 1     flushed by an SA init
+6    RESULT_CONFLICT  1          two or more lanes returned the packet's tag in one cycle
+7    (unused)                    never driven
+==== ================ ========== ========================================================
 
-Codes 1 and 2 are never dispatched. A packet with code 5 may or may not have
-been dispatched. Where REPLAY and DUPLICATE both apply, the engine gives
-REPLAY.
+Where REPLAY and DUPLICATE both apply, the engine gives REPLAY.
+
+The dispatched bit is 1 when the packet was transferred on ``dsp_*`` and 0 when
+it never was. A dispatched packet is released only after its lane result has
+come back, so at the release the packet buffer knows whether a lane output
+belongs to the packet and can free it.
+
+For SA_INIT the bit tells the two ways of a flush apart. An init that meets a
+packet before the pre-check has queued it for dispatch stops the dispatch, and
+the packet is released with the bit at 0. A packet that the init meets later is
+dispatched, waits for its lane result and is released with the bit at 1. This
+includes a packet whose dispatch word is held back by a low ``dsp_ready`` when
+the init meets it, which is then dispatched once ``dsp_ready`` rises, possibly
+after the SA_INIT write has been acknowledged. The cycle that divides the two
+cases is given in the specification (section SA init). Seen from the ports,
+which case a flushed packet falls in is free, but the bit always agrees with
+``dsp_*``.
 
 Anti-replay rules
 =================
@@ -327,7 +345,7 @@ reset. The register port's own reset clears none of them.
 ======= ========== ====== ============== ==============================================
 offset  name       access reset value    content
 ======= ========== ====== ============== ==============================================
-0x0000  ID         RO     0x52504C01     identification word
+0x0000  ID         RO     0x52504C02     identification word, release 1.1
 0x0004  CONTROL    RW     0x00000000     bit 0 ENABLE, other bits read 0
 0x0008  STATUS     mixed  0x00000000     bit 0 SWEEP_DONE (RO), bit 1 RESULT_ERROR
                                          (W1C), bit 2 RESULT_CONFLICT (W1C)
@@ -340,6 +358,10 @@ offset  name       access reset value    content
 
 Reads of any other address return 0, and writes to it are ignored. Writes to
 read-only registers and bits are ignored. Unused bits read 0.
+
+ID. Release 1.0 read 0x52504C01 and drove bit 12 of the commit descriptor to
+0. A packet buffer that must work with both releases uses the dispatched bit
+only where ID reads 0x52504C02.
 
 ENABLE. ``pd_ready`` stays low until the reset sweep has ended and ENABLE is 1.
 Software sets ENABLE after a core reset once every key that the lanes held
@@ -520,8 +542,13 @@ register or port. The bench takes any outcome marked as free.
        Otherwise the results are dropped and RESULT_ERROR is set as well.
    * - Result for a packet flushed by an SA init
      - If the packet was dispatched, its result is taken as usual and the
-       packet is released as SA_INIT. It is not released before its result
-       has come back.
+       packet is released as SA_INIT with the dispatched bit at 1. It is not
+       released before its result has come back.
+   * - SA init against a dispatch word held by ``dsp_ready``
+     - A packet of the SA that passed pre-check and whose dispatch word waits
+       behind a low ``dsp_ready`` is not taken back. It is dispatched once
+       ``dsp_ready`` rises, in order, even after ``reg_ack`` rose, and is
+       released as SA_INIT with the dispatched bit at 1 after its result.
    * - Counter read against an increment
      - A read performed in the same core cycle as an increment returns the
        value before it. Seen from the port, a read returns a count at least

@@ -254,6 +254,11 @@ conflict       two or more lanes returned its tag in one cycle
 reject         REPLAY or DUPLICATE at pre-check, with the code kept
 ============== =======================================================================
 
+A complete entry holds a 3-bit code. A lane result writes PASS, ICV_FAIL or
+RESULT_CONFLICT in I3, and the P4 verdict writes REPLAY, DUPLICATE or SA_INIT
+(a descriptor flushed by the end of its P3). No other event writes it, so the
+code also tells whether the packet was dispatched (see Dispatched bit).
+
 Three pointers run round the buffer:
 
 * the tail, where P1 allocates,
@@ -330,15 +335,17 @@ priority:
 stage             slot     work
 ================= ======== ========================================================================
 C0                read     read the head's ROB descriptor, and for an ICV pass the commit copy
-                           (SA's bank, addressed from the head SA copy), take a release slot
+                           (SA's bank, addressed from the head SA copy), take a release slot,
+                           dispatched bit from the entry's code
 C1                write    gather registers (512 + 64 bits and the ESN), handle and SA from the
                            descriptor into the release slot, bypass search
 C2                read     newest window by the registered hit, delta = ESN - top for every
                            candidate top, ahead, clear and too-old flags, first half of the shift
 C3                write    second half of the shift, test of the window bit, clear, set the bit,
                            new top, disposition, result into the bypass entry
-C4 to C(w-1)               control only (SA, entry, release slot, disposition), disposition into
-                           the release slot at the end of C(w-1)
+C4 to C(w-1)               control only (SA, entry, release slot, disposition, dispatched bit),
+                           disposition and dispatched bit into the release slot at the end of
+                           C(w-1)
 Cw = C(2B+1)      write    write both copies from the bypass entry, ``cd_valid`` rises
 ================= ======== ========================================================================
 
@@ -351,21 +358,41 @@ holds it in Cw (see Bypass entries).
 
 The commit decision for the head entry:
 
-============================== =================================== ==================
-entry                          action                              disposition
-============================== =================================== ==================
-reject                         no window access                    REPLAY, DUPLICATE
-flushed by an SA init          no window access                    SA_INIT
-conflict                       no window access                    RESULT_CONFLICT
-fail                           no window access                    ICV_FAIL
-pass, still new at commit      slide or set, write both copies     PASS
-pass, now set or too old       writes back the unchanged window    LATE_REPLAY
-============================== =================================== ==================
+================================ ================================ ================= ==========
+entry                            action                           disposition       dispatched
+================================ ================================ ================= ==========
+reject                           no window access                 REPLAY, DUPLICATE 0
+flushed, code from P4            no window access                 SA_INIT           0
+flushed, code from a lane result no window access                 SA_INIT           1
+conflict                         no window access                 RESULT_CONFLICT   1
+fail                             no window access                 ICV_FAIL          1
+pass, still new at commit        slide or set, write both copies  PASS              1
+pass, now set or too old         writes back the unchanged window LATE_REPLAY       1
+================================ ================================ ================= ==========
 
 An ICV pass reads, takes a bypass entry and writes both copies whatever the
 re-test gives, because the re-test comes after C0. A late replay therefore
 writes its window back unchanged. In every case the tag and the pending flag
 are freed when the release completes on ``cd_*``.
+
+Dispatched bit
+--------------
+
+The release carries the interface's dispatched bit in ``cd_data[12]``. No
+entry holds a flag for it. In C0 the commit derives it from the head entry's
+code, which is PASS, ICV_FAIL or RESULT_CONFLICT exactly when a lane result has
+completed the entry, and a result can only come for a dispatched packet. A
+flush sets the entry's flushed flag and leaves its code alone, and the flushed
+flag alone turns the disposition into SA_INIT in C1. A dispatched packet that
+an init flushed therefore keeps the bit, and one that the init stopped before
+its dispatch has code SA_INIT from P4 and gets 0.
+
+The bit is registered with the disposition at the end of C0 (``c1_dispatched``)
+and travels beside it through C1, C2, C3 and the control stages C4 to C(w-1).
+It is loaded into the commit's release slot at the end of C(w-1), together with
+the disposition, and drives ``cd_data[12]`` from the head slot from Cw, when
+``cd_valid`` rises, until the transfer. An SA init's pseudo-commit carries a
+bit as well, but takes no release slot, so the bit never reaches the port.
 
 Re-test and shift
 -----------------
@@ -462,11 +489,12 @@ Release queue
 
 Releases wait in a release queue of B + 1 slots that drives ``cd_*``. Every
 packet commit takes the next slot at C0, and an SA init takes none. C1 loads
-the handle and SA, and the disposition follows at the end of C(w-1), so
-``cd_valid`` rises in Cw. A commit starts only when a slot is free, so a
-release never waits inside the pipeline. A commit that starts at s releases at
-the end of s + 2B + 1 when ``cd_ready`` is high, so at full rate at most B + 1
-commits are between C0 and their release and the queue never stops the flow.
+the handle and SA, and the disposition and the dispatched bit follow at the end
+of C(w-1), so ``cd_valid`` rises in Cw. A commit starts only when a slot is
+free, so a release never waits inside the pipeline. A commit that starts at s
+releases at the end of s + 2B + 1 when ``cd_ready`` is high, so at full rate at
+most B + 1 commits are between C0 and their release and the queue never stops
+the flow.
 Under ``cd_ready`` back-pressure the commits stop once every slot is taken,
 the tags fill up, and ``pd_ready`` falls when all 128 are in use.
 
@@ -515,6 +543,45 @@ A packet marked by the end of its P3 is not dispatched, including one in P3 in
 the init's C0 cycle. One marked later has been, or will be, dispatched, stays
 waiting for its lane result, and is released only after the result has come
 back, so that no result can arrive for a tag that has been given out again.
+Its dispatched bit is then 1, and that of a packet marked by the end of its P3
+is 0.
+
+C0 is a read slot, and so are P1 and P3, so the init's C0 meets a packet of its
+SA in one of these places:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 36 15 15
+
+   * - packet at the init's C0
+     - marked by
+     - dispatch
+     - dispatched
+   * - in P0 or P1, or accepted later with its P1 by Cw
+     - input register compare, or in its P1
+     - none
+     - 0
+   * - in P3
+     - entry compare, and P3 sees the start
+     - none
+     - 0
+   * - past P4, commit not started
+     - entry compare
+     - queued or sent
+     - 1
+   * - commit started
+     - entry compare, pending flag only
+     - unchanged
+     - unchanged
+
+The first cycle in which a marking can come after P3 is therefore the read slot
+after P4, two cycles after P3. By then P3 has loaded the packet's word into the
+dispatch queue. The init does not touch the queue, so with ``dsp_ready`` low
+the word stays queued through the init and is dispatched once ``dsp_ready``
+rises, possibly after the init's acknowledge. The packet then waits for its
+result like any other flushed packet and is released as SA_INIT with the
+dispatched bit at 1. Dropping the queued word instead would leave the entry
+waiting for a result that never comes (M11 under Protocol models).
 
 Register port
 =============
@@ -1167,11 +1234,17 @@ pipeline with a ``dsp_ready`` and a ``cd_ready`` stall in one run.
      - full rate
 
 M10 to M12 need a stall of one port and run in the stall settings with the
-sequence numbers 0 and 1.
+sequence numbers 0 and 1. Each of them also has a case in the testbench's
+``test=review_cases``: M10 the SA init against a descriptor held in P0, M11 an
+init of an SA whose two dispatch words wait behind a low ``dsp_ready``, and M12
+an ICV fail held in the release queue by a low ``cd_ready`` while a copy of it
+arrives after its Cw (see the *Verification* document).
 
 What the models leave out
 -------------------------
 
+* The dispatched bit of the release, which follows from the entry's code. The
+  testbench checks it on every release.
 * Core and register resets, the reset sweep, ENABLE, the counters and the
   register crossing. An init request reaches the core as one event and its
   acknowledge is its Cw.
