@@ -260,8 +260,8 @@ The models also fail, as they must, on the review's faults R1, R2 and R4, on
 an entry freed at C0 (second review case 5), and on four faults of the design
 as built: a C1 search that misses the C3 fill (M9), no flush of P0 (M10), an
 init that drops queued dispatch words (M11) and a pending flag cleared at Cw
-instead of at the release (M12). M11 and M12 show only under a port stall, and
-the bench has no case aimed at them yet.
+instead of at the release (M12). M11 and M12 show only under a port stall. The
+testbench has a case for each in ``test=review_cases``.
 
 Changes made with the RTL
 =========================

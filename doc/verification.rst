@@ -12,15 +12,17 @@ final netlists as well.
 How the model judges a packet
 -----------------------------
 
-Release order, the dispatch word, counters and flags are checked exactly. The
-commit disposition is exact too, because commits happen in release order and
-the model's committed window at each commit is known. The pre-check may read a
-window that a commit in flight is about to change, so its verdict is accepted
-if some window state that the read could have seen gives it. That range starts
-at the releases on ``cd_*`` before acceptance and ends at the commits whose
-lane result had returned before the read. Around an SA init the packets of the
-SA must fall into three runs in acceptance order (old window, SA_INIT, new
-window), with the boundaries free only where the interface leaves them free.
+Release order, the dispatch word, counters and flags are checked exactly, and
+so is the dispatched bit of every release, which must be 1 exactly when the
+packet was seen on ``dsp_*``. The commit disposition is exact too, because
+commits happen in release order and the model's committed window at each
+commit is known. The pre-check may read a window that a commit in flight is
+about to change, so its verdict is accepted if some window state that the read
+could have seen gives it. That range starts at the releases on ``cd_*`` before
+acceptance and ends at the commits whose lane result had returned before the
+read. Around an SA init the packets of the SA must fall into three runs in
+acceptance order (old window, SA_INIT, new window), with the boundaries free
+only where the interface leaves them free.
 
 Runs
 ----
@@ -34,9 +36,11 @@ test=workload          sustained mixed traffic at full rate, random lane latency
 test=same_sa           back-to-back commits on one SA; prints cycles_per_commit
 test=window            window edges after advances of 511, 512, 513, 600 and
                        2^31, in-window commits, ESN wrap, fresh SA, underflow,
-                       and overflow of the high half from deposited tops
+                       overflow of the high half from deposited tops, and every
+                       window bit of both copies in both banks
 test=lanes             out-of-order results, all eight lanes in one cycle, tag
-                       conflicts in every lane pair, echo mismatch, stale tags
+                       conflicts in every lane pair, echo mismatch on each
+                       lane, stale tags
 test=backpressure      dsp_ready and cd_ready held and toggled, ROB full, drain
 test=resets            each reset alone in mid-traffic and in every phase of a
                        register access, both together, minimum lengths, first
@@ -48,7 +52,9 @@ test=commit_patterns   x,y,x and x,x,x and x,y,x,y at full rate with replays,
                        packet
 test=review_cases      the second-review cases: SA init against a packet in P0,
                        ENABLE after a core reset, register reset during an SA
-                       init write, ROB entry reuse
+                       init write, ROB entry reuse; SA inits on either side of
+                       a packet's P3 with the dispatched bit, and the port stall
+                       cases of the protocol models M11 and M12
 test=mixed (2 seeds)   everything at once: ready toggling, gaps, forged ICVs,
                        SA inits, bad lane results, ENABLE toggles
 =====================  =========================================================
@@ -77,6 +83,12 @@ reaches state that no run of a few seconds can build up through the ports.
   the first access after more than 256 quiet cycles. Every core reset gives such
   a stretch, because no packet enters before the 512-cycle sweep has ended. The
   check runs in every bench run, on the RTL and on the netlists.
+* Init write watch. An SA init writes top 0 into both top copies in its Cw.
+  The top macro models count such writes to one word that the bench names
+  through the same package, and the bench takes the init's Cw from the edge of
+  that write. Its C0 lies 2B + 1 cycles earlier, with B = 2 because the bench
+  runs the product setting. Nothing else writes a zero top in these cases,
+  because their packets carry sequence numbers well above 0.
 * Counter carry. ``make whitebox`` builds the bench inside a top of its own
   (``tb/rpl_whitebox_tb.sv``) that deposits the DROP and REPLAY counter flops by
   name, and runs ``+test=counter_carry``. The counters are set 13 counts or
@@ -92,6 +104,40 @@ design check rejects a bench that names anything inside ``dut``, and its mutant
 and gate-level runs simulate a flat netlist in which the counter flops have no
 such names. The counter flops are not inside a macro model either, so the
 package route of the top deposit does not reach them.
+
+SA init and the dispatched bit
+------------------------------
+
+Three cases at the end of ``test=review_cases`` aim at the dispatched bit and
+at the two planted faults of the protocol models that show only under a port
+stall.
+
+* Dispatch boundary. In each of 16 rounds an SA init is written for a fresh
+  SA, and one packet of that SA is sent a round-dependent number of cycles
+  after ``reg_req`` rises. From the packet's acceptance edge the bench places
+  its P1 in the first read slot that follows, as the specification defines the
+  pipeline, and its P3 two cycles later. With the init's C0 from the write
+  watch it checks each round against the table of the specification's SA init
+  section. C0 at P3 or earlier, with P1 by Cw, must give SA_INIT, no dispatch
+  and bit 0. C0 two or more cycles after P3 must give SA_INIT after a dispatch,
+  with bit 1. P1 after Cw must give PASS on the new window. An odd distance
+  between C0 and P3 fails, because both are read slots. The case fails unless
+  C0 fell on P3 and on P3 + 2 at least once. In run v11_function_r2 the rounds
+  gave distances from +4 to -12, with 0 twice and +2 three times. The packet
+  is never marked in P4 itself, because C0 is always a read slot, so P3 + 2 is
+  the first cycle after P3 in which a marking can happen.
+* Queued dispatch words (M11). With ``dsp_ready`` low, two packets of SA 220
+  pass pre-check and wait in the dispatch queue, and the bench checks that the
+  first one's word is on ``dsp_*``. The SA init is written and acknowledged
+  while ``dsp_ready`` stays low. Both packets must then be dispatched after
+  the acknowledge and released as SA_INIT with bit 1 once their results are
+  back, and new copies of both sequence numbers must pass.
+* Copy behind a held release (M12). With ``cd_ready`` low, packet X of SA 221
+  fails its ICV, commits and waits on ``cd_*``. A copy of X is accepted two or
+  more cycles after ``cd_valid`` was seen with X, so after X's Cw, and while X
+  is still held. X must be ICV_FAIL with bit 1, and the copy DUPLICATE, never
+  dispatched, with bit 0. With an ICV pass the copy would be REPLAY either way,
+  so only the fail tells the two flag rules apart.
 
 Release queue proof
 -------------------
@@ -150,26 +196,50 @@ the netlists.
 Figures
 -------
 
-From run function_v, ``signoff run signoff/rpl_engine.toml --only
-lock,design,bench,coverage,mutants --out build/signoff/function_v -j 4``:
+From run v11_function_r2, ``signoff run signoff/rpl_engine.toml --only
+lock,design,bench,coverage,mutants --out build/signoff/v11_function_r2 -j 6``,
+on the RTL with the dispatched bit (ID 0x52504C02) and the bench as it stands:
 
 ==============================  =================  =========
 Figure                          Result             Bar
 ==============================  =================  =========
 bench runs                      12 of 12 pass      all
-RTL simulation, all runs        7.6 s              40 s
+RTL simulation, all runs        8.9 s              40 s
 cycles_per_commit               2.0                2.0
 precheck_latency_cycles         5                  6
-lines covered                   99.7% (390/391)    90%
+lines covered                   99.7% (397/398)    90%
 branches covered                99.3% (138/139)    90%
 mutants caught, all modules     29 of 30           26 of 30
 mutants caught, control logic   19 of 20           14 of 20
 ==============================  =================  =========
 
-One more mutant of the first draw was proved equivalent and replaced. The
-line and branch not covered are the default arm of the register port's state
-machine, which only its three unused state codes would reach. Outside sign-off,
-``make formal`` passes and ``make whitebox`` gives BENCH PASS.
+One more mutant of this draw was proved equivalent and replaced. The line and
+branch not covered are the default arm of the register port's state machine,
+which only its three unused state codes would reach. Outside sign-off,
+``make xcheck`` and ``make formal`` pass, and the white-box
+``test=counter_carry`` gives BENCH PASS.
+
+We ran two more draws, each with ``signoff run signoff/rpl_engine.toml --only
+mutants --seed N --out build/signoff/v11_mutants_sN -j 3``, side by side. Their
+survivors got better tests, and both draws were run again on the new bench
+(out folders ending in ``_r2``). The default draw was run before and after
+these tests (v11_function and v11_function_r2) with the same result.
+
+==========  ======================  ==============  ==============  ===============
+draw        run                     all modules     control logic   survivors
+==========  ======================  ==============  ==============  ===============
+default     v11_function            29 of 30        19 of 20        7, 108
+default     v11_function_r2         29 of 30        19 of 20        7, 108
+seed 11     v11_mutants_s11         28 of 30        18 of 20        4, 24, 96, 109
+seed 11     v11_mutants_s11_r2      29 of 30        19 of 20        4, 109
+seed 23     v11_mutants_s23         28 of 30        20 of 20        13, 23
+seed 23     v11_mutants_s23_r2      29 of 30        20 of 20        23
+==========  ======================  ==============  ==============  ===============
+
+In the seed 23 draw one mutant of each group was set aside by the command's
+rule for macro pins and redrawn. Two mutants of that draw fall on the new
+logic, and both were caught: the PASS compare of the dispatched bit held at 1
+(mutant 1) and the bit held at 0 in the C4 stage (mutant 16).
 
 Survivors
 ---------
@@ -177,21 +247,58 @@ Survivors
 Each survivor was read and is listed with its reason. None of them is answered
 by a change of the design.
 
-* Mutant 7 inverts bit 0 of the REPLAY_LO address in the snapshot load
-  (``rpl_reg_port``), so a REPLAY_HI read loads the snapshot and a REPLAY_LO
-  read does not. It shows only once the high word has changed, after 2^32
-  counted replays, so no sign-off run can catch it. The counter carry run of
-  ``make whitebox`` does. On a copy of the RTL with that bit inverted it fails
-  with "REPLAY_HI without a new LO read: register 0x001c read 0x00000001,
-  expected 0x00000000".
-* Mutant 108 holds one slot compare of the release queue's read-out at 1 in
-  ``rpl_commit``. It changes ``cd_data`` only when the head index is 3, which
-  the release queue proof shows can never happen, so the mutant is equivalent.
-  The sign-off command's own proof does not finish within its minute on the
-  whole design, so it still counts as a survivor there.
+* Mutant 7 of the default draw inverts bit 0 of the REPLAY_LO address in the
+  snapshot load (``rpl_reg_port``), so a REPLAY_HI read loads the snapshot and
+  a REPLAY_LO read does not. It shows only once the high word has changed,
+  after 2^32 counted replays, so no sign-off run can catch it. The counter
+  carry run of ``make whitebox`` does. On a copy of the RTL with that bit
+  inverted it fails with "REPLAY_HI without a new LO read: register 0x001c
+  read 0x00000001, expected 0x00000000".
+* Mutant 108 of the default draw holds one slot compare of the release queue's
+  read-out at 1 in ``rpl_commit``. It changes ``cd_data`` only when the head
+  index is 3, which the release queue proof shows can never happen, so the
+  mutant is equivalent. The sign-off command's own proof does not finish
+  within its minute on the whole design, so it still counts as a survivor.
+* Mutant 24 of seed 11 holds the clash term of lane 0 at 1 in the refusal of
+  ``rpl_result_ingress``, so a single result on lane 0 with a wrong echo for a
+  waiting entry no longer sets RESULT_ERROR. The echo cases used lanes 3 and 5
+  only. ``test=lanes`` now sends a wrong echo on each of the eight lanes in
+  turn and catches it.
+* Mutant 96 of seed 11 makes the dispatch queue's credit need an empty queue.
+  A descriptor that arrives while one word waits behind a low ``dsp_ready``
+  then stays in P0. The queued words case now sends its second packet after a
+  gap, so that it enters P1 with one word queued, and catches it (the init
+  flushes the held packet in P0, which is then released undispatched).
+* Mutant 13 of seed 23 holds write data bit 65 of the commit copy's bank 1
+  slice 2 macro at 0. A lost commit copy bit shows only when a later commit
+  reads it back from the macro rather than from a bypass entry and writes it
+  into the pre-check copy. ``test=window`` now takes every window bit of one SA
+  in each bank, in both parities, through such a read-back and catches it.
+* Mutant 23 of seed 23 holds bit 25 of the DROP counter at 0 in the flag that
+  steps bits 63 to 48, so the carry into bit 48 is lost. It needs 2^48
+  counted drops, so no sign-off run can catch it. The counter carry run of
+  ``make whitebox`` crosses that carry and catches it on a copy of the RTL
+  ("after the carry: drop counter reads 5, model 281474976710661").
+* Mutant 4 of seed 11 removes the core reset from the REPLAY snapshot. The
+  snapshot's clock gate is still open during reset, so the snapshot then
+  loads the counter's high word, which the same reset clears at its first
+  edge. Every core reset of the interface's minimum length gives at least two
+  edges of internal reset, so the snapshot is 0 after it in either case. The
+  mutant differs only after a reset of one internal edge, which the interface
+  excludes, and no test can catch it. We added a white-box step all the same:
+  after the counter carries, a core reset must leave both HI snapshots at 0.
+  It fails on a copy whose snapshot has neither the reset nor the open gate,
+  and passes with mutant 4, as argued.
+* Mutant 109 of seed 11 inverts the bypass entry index in C3 of
+  ``rpl_commit``. Every later use of the index (the entry load, the valid
+  flags, the C1 search of the C3 fill and the Cw write select) takes it from
+  that register, and nothing else reads the index before it. At B = 2 the
+  mutant is therefore the same machine with the two bypass entries swapped,
+  which have the same logic and the same reset state. It is equivalent by
+  this argument, which is not a proof. The command's proof did not finish.
 
-Mutant 9 (the high descriptor macro's write enable held at 1), a survivor
-before, is now caught by the descriptor slot check in ``test=same_sa``.
+Mutant 9 of an earlier draw (the high descriptor macro's write enable held at
+1) is caught by the descriptor slot check in ``test=same_sa``.
 
 Other checks
 ------------
@@ -204,7 +311,8 @@ Other checks
 * ``make equiv-placed`` proves the placed netlist equal to the RTL with
   ``scan_en`` held low.
 * ``make formal`` and ``make whitebox`` run the release queue proof and the
-  counter carry run above.
+  counter carry run above. The counter carry run also checks that a core reset
+  clears both HI snapshots after the LO reads have loaded them.
 
 Each new check was seen to fail once on a bad input:
 
@@ -218,7 +326,37 @@ ESN overflow cases                    overflow term removed from the P3 range fl
 counter carry run                     REPLAY_LO snapshot compare, bit 0 inverted       fails, HI reads 1 where the snapshot holds 0
 release queue proof                   planted assertion that the head never reaches 2  FAIL at step 17 with a counterexample
 release queue proof                   head index that wraps after 3                    FAIL at step 17 with a counterexample
+dispatched bit, every release         1.0 RTL (bit 12 tied to 0, ID 0x52504C01),       every run fails, "released as PASS with
+                                      from a copy outside the repository               dispatched bit 0, but it was dispatched", and
+                                                                                       the ID reads 0x52504c01
+dispatch boundary case                SA_INIT from P4 also taken as dispatched         "init with C0 - P3 = 0: released as SA_INIT,
+                                                                                       dispatched 0, bit 1"
+dispatch boundary case                P3 ignores an init that starts in its cycle      "init with C0 - P3 = 0: released as SA_INIT,
+                                                                                       dispatched 1, bit 1, expected ... not
+                                                                                       dispatched, bit 0"
+queued words case (M11)               init empties the dispatch queue when its head    "dsp_data or dsp_valid changed while
+                                      word is of the init's SA                         dsp_ready was low", both packets "never
+                                                                                       released", watchdog
+queued words case (M11)               queue credit only when the queue is empty        second packet "released as SA_INIT,
+                                      (mutant 96 of seed 11)                           dispatched 0 ... bit 0"
+held release case (M12)               pending flag cleared when the entry starts its   "released as PASS, the test expects
+                                      commit, a stand-in for clearing it at Cw         DUPLICATE", "copy dispatched 1 with bit 1"
+echo mismatch on each lane            lane 0 takes a single result with a wrong        "echo mismatch on lane 0: RESULT_ERROR reads
+                                      echo (mutant 24 of seed 11)                      0, model expects 1"
+every window bit                      commit copy, bank 1 slice 2, write bit 65        SA 337 seq 0x2c0 "released as PASS, the
+                                      stuck at 0 (mutant 13 of seed 23)                test expects REPLAY"
+counter carry run                     carry flag into bit 48 never set (mutant 23      "after the carry: drop counter reads 5, model
+                                      of seed 23)                                      281474976710661"
+snapshots after a core reset          REPLAY snapshot without its reset and its        "REPLAY_HI snapshot after a core reset: ...
+                                      reset clock enable                               read 0x89abcdef, expected 0x00000000"
 ====================================  ===============================================  ==============================================
+
+The bad inputs from the dispatched bit on were copies of the RTL in a scratch
+folder outside the repository, each built with the bench in Verilator and run
+with ``test=review_cases`` (the three SA init cases), ``test=lanes``,
+``test=window`` or the white-box ``test=counter_carry``. The dispatched bit
+check was run on the 1.0 RTL with ``test=workload``, ``test=review_cases``
+and ``test=registers``.
 
 Known weaknesses
 ----------------
@@ -240,3 +378,16 @@ Known weaknesses
   the pending state of flushed packets, are checked loosely.
 * The read data of a read overtaken by a core reset is not checked, since the
   interface leaves it undefined.
+* The dispatch boundary case times the init from the white-box write watch
+  and takes Cw - C0 as 2B + 1 with B = 2 fixed in the bench, because the
+  sign-off bench may not override parameters. At another B the case would
+  report wrong distances and fail. The init's C0 cannot be placed directly, so
+  the case steps the packet's send time and relies on the register crossing
+  to land C0 on P3 and on P3 + 2. It fails if either is missed.
+* The held release case was seen to fail on a pending flag cleared at C0, not
+  on one cleared at Cw as in M12, because the commit carries no ROB entry
+  index to Cw from which such a copy could be built.
+* The dispatched bit is checked against ``dsp_*`` only. That the packet buffer
+  may free a lane output at a release with the bit set rests on the rule that
+  a flushed, dispatched packet waits for its result, which the model and the
+  queued words case check.
