@@ -61,6 +61,7 @@ module rpl_commit
   logic                  init_waiting;
   logic                  fill_ready;
   logic                  head_fills;
+  logic                  head_dispatched;
   logic                  fill_start;
   logic                  c0_start;
   logic [ENTRY_BITS-1:0] fill_next;
@@ -72,6 +73,10 @@ module rpl_commit
   logic                  c3_valid;
 
   assign head_fills   = (head_code == DISP_PASS) & ~head_flush;
+
+  // Only a lane result writes PASS, ICV_FAIL or RESULT_CONFLICT into an entry, so
+  // these codes mark a dispatched packet, also one that an SA init flushed later.
+  assign head_dispatched = (head_code == DISP_PASS) | (head_code == DISP_ICV_FAIL) | (head_code == DISP_RESULT_CONFLICT);
   assign init_waiting = init_req & ~init_busy & sweep_done;
   assign init_start   = ~write_slot & init_waiting & fill_ready;
   assign head_start   = ~write_slot & ~init_waiting & head_valid & head_done & (slot_count != SLOT_LIMIT) & (fill_ready | ~head_fills);
@@ -126,6 +131,7 @@ module rpl_commit
   logic [8:0]            c1_sa;
   logic [31:0]           c1_seq;
   logic [2:0]            c1_disp;
+  logic                  c1_dispatched;
   logic [SLOT_BITS-1:0]  c1_slot;
   logic [ENTRY_BITS-1:0] c1_entry;
 
@@ -142,6 +148,7 @@ module rpl_commit
     c1_sa    <= init_start ? init_sa : head_sa;
     c1_seq   <= head_seq;
     c1_disp  <= head_flush ? DISP_SA_INIT : head_code;
+    c1_dispatched <= head_dispatched;
     c1_slot  <= slot_tail;
     c1_entry <= fill_next;
   end
@@ -156,6 +163,7 @@ module rpl_commit
   logic                  c2_fill;
   logic [8:0]            c2_sa;
   logic [2:0]            c2_disp;
+  logic                  c2_dispatched;
   logic [SLOT_BITS-1:0]  c2_slot;
   logic [ENTRY_BITS-1:0] c2_entry;
   logic [511:0]          c2_window;
@@ -185,6 +193,7 @@ module rpl_commit
     c2_fill  <= c1_fill;
     c2_sa    <= c1_sa;
     c2_disp  <= c1_disp;
+    c2_dispatched <= c1_dispatched;
     c2_slot  <= c1_slot;
     c2_entry <= c1_entry;
   end
@@ -281,6 +290,7 @@ module rpl_commit
   logic                  c3_fill;
   logic [8:0]            c3_sa;
   logic [2:0]            c3_disp;
+  logic                  c3_dispatched;
   logic [SLOT_BITS-1:0]  c3_slot;
   logic [ENTRY_BITS-1:0] c3_entry;
   logic [63:0]           c3_top;
@@ -321,6 +331,7 @@ module rpl_commit
     c3_fill  <= c2_fill;
     c3_sa    <= c2_sa;
     c3_disp  <= c2_disp;
+    c3_dispatched <= c2_dispatched;
     c3_slot  <= c2_slot;
     c3_entry <= c2_entry;
   end
@@ -418,6 +429,7 @@ module rpl_commit
   logic [WRITE_STAGE:3][ENTRY_BITS-1:0]  late_entry;
   logic [WRITE_STAGE-1:3][SLOT_BITS-1:0] late_slot;
   logic [WRITE_STAGE-1:3][2:0]           late_disp;
+  logic [WRITE_STAGE-1:3]                late_dispatched;
 
   assign late_valid[3] = c3_valid;
   assign late_init[3]  = c3_init;
@@ -426,6 +438,7 @@ module rpl_commit
   assign late_entry[3] = c3_entry;
   assign late_slot[3]  = c3_slot;
   assign late_disp[3]  = c3_result;
+  assign late_dispatched[3] = c3_dispatched;
 
   for (genvar k = 4; k <= WRITE_STAGE; k++) begin : g_late
     logic                  stage_clk;
@@ -466,14 +479,17 @@ module rpl_commit
     if (k < WRITE_STAGE) begin : g_release
       logic [SLOT_BITS-1:0] slot_q;
       logic [2:0]           disp_q;
+      logic                 dispatched_q;
 
       always_ff @(posedge stage_clk) begin
-        slot_q <= late_slot[k-1];
-        disp_q <= late_disp[k-1];
+        slot_q       <= late_slot[k-1];
+        disp_q       <= late_disp[k-1];
+        dispatched_q <= late_dispatched[k-1];
       end
 
-      assign late_slot[k] = slot_q;
-      assign late_disp[k] = disp_q;
+      assign late_slot[k]       = slot_q;
+      assign late_disp[k]       = disp_q;
+      assign late_dispatched[k] = dispatched_q;
     end
   end
 
@@ -504,6 +520,7 @@ module rpl_commit
   logic [SLOTS-1:0][86:0]          slot_handle;
   logic [SLOTS-1:0][8:0]           slot_sa;
   logic [SLOTS-1:0][2:0]           slot_disp;
+  logic [SLOTS-1:0]                slot_dispatched;
   logic [2:0]                      release_disp;
 
   assign slot_fill  = c1_valid & ~c1_init;
@@ -515,6 +532,7 @@ module rpl_commit
     logic [86:0] handle_q;
     logic [8:0]  sa_q;
     logic [2:0]  disp_q;
+    logic        dispatched_q;
 
     rpl_clock_gate u_descriptor_gate (
       .clk        (clk),
@@ -536,12 +554,14 @@ module rpl_commit
     end
 
     always_ff @(posedge disposition_clk) begin
-      disp_q <= late_disp[WRITE_STAGE-1];
+      disp_q       <= late_disp[WRITE_STAGE-1];
+      dispatched_q <= late_dispatched[WRITE_STAGE-1];
     end
 
     assign slot_handle[s] = handle_q;
     assign slot_sa[s]     = sa_q;
     assign slot_disp[s]   = disp_q;
+    assign slot_dispatched[s] = dispatched_q;
   end
 
   // the disposition lands at the end of C(w-1), so cd_valid rises in Cw
@@ -573,24 +593,27 @@ module rpl_commit
   logic        release_ready;
   logic [86:0] release_handle;
   logic [8:0]  release_sa;
+  logic        release_dispatched;
 
   always_comb begin
     release_ready  = 1'b0;
     release_handle = '0;
     release_sa     = '0;
     release_disp   = '0;
+    release_dispatched = 1'b0;
     for (int s = 0; s < SLOTS; s++) begin
       if (slot_head == SLOT_BITS'(s)) begin
         release_ready  = slot_ready[s];
         release_handle = slot_handle[s];
         release_sa     = slot_sa[s];
         release_disp   = slot_disp[s];
+        release_dispatched = slot_dispatched[s];
       end
     end
   end
 
   assign cd_valid      = release_ready & ~rst;
-  assign cd_data       = {release_handle, 29'd0, release_sa, release_disp};
+  assign cd_data       = {release_handle, 28'd0, release_dispatched, release_sa, release_disp};
   assign release_taken = cd_valid & cd_ready;
 
   // a tag and its pending flag are held until the release itself

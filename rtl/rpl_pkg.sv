@@ -27,6 +27,6 @@ package rpl_pkg;
   localparam logic [15:0] ADDR_REPLAY_LO = 16'h0018;
   localparam logic [15:0] ADDR_REPLAY_HI = 16'h001C;
 
-  localparam logic [31:0] ENGINE_ID = 32'h52504C01;
+  localparam logic [31:0] ENGINE_ID = 32'h52504C02;
 
 endpackage
