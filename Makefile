@@ -2,12 +2,12 @@ include flow/synth.mk
 include tools/tools.mk
 include tests/formal/formal.mk
 
-.PHONY: all platform synth equiv equiv-placed bench function early xcheck model ci signoff clean \
-        power-sources own-checks layout-targets gds-layers scan-shift formal
+.PHONY: all platform synth equiv equiv-placed equiv-final bench function early xcheck model ci signoff clean \
+        power-sources own-checks layout-targets gds-layers scan-shift formal layout release-1.0
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := all
 
-all: gds
+all: layout
 
 SIGNOFF_CONFIG := signoff/rpl_engine.toml
 SIGNOFF_OUT    := $(BUILD)/signoff
@@ -41,6 +41,65 @@ PLACED_EQ_LIBS = $(SYNTH_LIBS) $(LIB_DIR)/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.li
 equiv-placed: $(PNR_DIR)/placed.v
 	$(MAKE) --no-print-directory equiv-run NETLIST=$(PNR_DIR)/placed.v EQ_IGNORED_CELLS='TAPCELL*' EQ_LIBS='$(PLACED_EQ_LIBS)'
 
+# The final netlist of the layout is checked before a whole sign-off run.
+equiv-final: $(LAYOUT_DIR)/final.def
+	$(MAKE) --no-print-directory -o $(LAYOUT_DIR)/final.v equiv-run NETLIST=$(LAYOUT_DIR)/final.v \
+	  EQ_IGNORED_CELLS='TAPCELL*' EQ_LIBS='$(PLACED_EQ_LIBS)'
+
+# RELEASE 1.0
+# The 1.0 layout is rebuilt by the flow of this tree from the 1.0 RTL, in its own build folder.
+# The inner make decides what is out of date; release-1.0 then compares the DEF and the GDS,
+# its date stamps left out, with the digests of the released layout. The 1.1 ECO starts only
+# from a rebuilt layout that passed this comparison.
+RELEASE_10_MAKE = $(MAKE) --no-print-directory BUILD=$(RELEASE_10_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) \
+  RTL_FILES='$(RELEASE_10_RTL)'
+RELEASE_10_CHECK := $(RELEASE_10_BUILD)/layout_digest.log
+
+release-1.0: $(RELEASE_10_CHECK)
+
+$(RELEASE_10_BUILD)/pnr/final.def: FORCE
+	$(RELEASE_10_MAKE) $(RELEASE_10_BUILD)/pnr/final.gds
+
+$(RELEASE_10_BUILD)/pnr/final.gds $(RELEASE_10_BUILD)/synth/$(DESIGN).v: $(RELEASE_10_BUILD)/pnr/final.def
+
+$(RELEASE_10_CHECK): $(RELEASE_10_BUILD)/pnr/final.def releases/1.0/layout.sha256 scripts/release/layout_digest.py
+	/usr/bin/python3 scripts/release/layout_digest.py check releases/1.0/layout.sha256 \
+	  $(RELEASE_10_BUILD)/pnr/final.def $(RELEASE_10_BUILD)/pnr/final.gds > $@.tmp || { cat $@.tmp; rm -f $@.tmp; exit 1; }
+	mv $@.tmp $@
+	cat $@
+
+# RELEASE 1.1 ECO
+# The 1.1 netlist is compared with the 1.0 layout's by simulation; the cones of the registers
+# and outputs that differ are copied down to nets that the layout already has. The run's list
+# is checked against a register by register equivalence run of the two synthesised netlists.
+layout: $(LAYOUT_DIR)/final.gds
+
+ECO_PATCH_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+                 $(addprefix $(PLATFORM_DIR)/lef/,$(addsuffix .lef,$(MACROS)))
+ECO_PATCH_LIBS = $(SYNTH_LIBS) $(LIB_DIR)/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib
+
+$(ECO_DIR)/patch.json: $(SYNTH_NETLIST) $(RELEASE_10_CHECK) scripts/eco/patch.py scripts/eco/netlist.py scripts/eco/cells.py
+	mkdir -p $(@D)
+	/usr/bin/python3 scripts/eco/patch.py --start $(RELEASE_10_BUILD)/pnr/final.v --new $(SYNTH_NETLIST) \
+	  --lef $(ECO_PATCH_LEFS) --liberty $(filter-out $(addprefix $(LIB_DIR)/,$(addsuffix .lib,$(MACROS))),$(ECO_PATCH_LIBS)) \
+	  --ignore-cells TAPCELL FILLER DECAP --out $@ > $(ECO_DIR)/patch.log || { cat $(ECO_DIR)/patch.log; exit 1; }
+	cat $(ECO_DIR)/patch.log
+
+$(ECO_DIR)/patch.tcl: $(ECO_DIR)/patch.json
+
+.PHONY: eco-diff
+eco-diff: $(ECO_DIR)/diff.log
+
+# The repair reads the parasitics that the sign-off command extracts from the patched layout.
+$(ECO_DIR)/parasitics/SS.spef: $(ECO_DIR)/patched/final.def
+	signoff run $(SIGNOFF_CONFIG) --only parasitics -D layout=$(ECO_DIR)/patched --out $(SIGNOFF_OUT)/eco_parasitics \
+	  -j $(SIGNOFF_CORES) > $(ECO_DIR)/parasitics.log 2>&1 || { tail -n 20 $(ECO_DIR)/parasitics.log; exit 1; }
+	grep -E '^(PASS|FAIL)  parasitics' $(ECO_DIR)/parasitics.log
+	grep -q '^PASS  parasitics' $(ECO_DIR)/parasitics.log
+	mkdir -p $(@D)
+	cp $(SIGNOFF_OUT)/eco_parasitics/parasitics/FF.spef $(@D)/FF.spef
+	cp $(SIGNOFF_OUT)/eco_parasitics/parasitics/SS.spef $@
+
 # FUNCTION
 # The bench and its checks run in the sign-off command, each group in its own
 # out folder because every run empties its folder.
@@ -68,7 +127,7 @@ ci:
 # SIGN-OFF
 # The command runs on the rebuilt layout, then the project's own checks, each to its end. make
 # fails if any of them failed.
-signoff: gds
+signoff: layout
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/rpl_engine -j $(SIGNOFF_CORES) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
@@ -85,21 +144,21 @@ CHECKS_DIR := $(BUILD)/checks
 
 own-checks: layout-targets gds-layers scan-shift
 
-layout-targets: $(PNR_DIR)/final.def
+layout-targets: $(LAYOUT_DIR)/final.def
 	mkdir -p $(CHECKS_DIR)
-	FINAL_DEF=$(PNR_DIR)/final.def PLATFORM_DIR=$(PLATFORM_DIR) SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) \
+	FINAL_DEF=$(LAYOUT_DIR)/final.def PLATFORM_DIR=$(PLATFORM_DIR) SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) \
 	  openroad -no_init -exit scripts/check_layout_targets.tcl > $(CHECKS_DIR)/layout_targets.log 2>&1; \
 	  status=$$?; grep -E '^(ok|FAIL|figure)' $(CHECKS_DIR)/layout_targets.log; \
 	  [ $$status -eq 0 ] && grep -q '^Layout targets: PASS' $(CHECKS_DIR)/layout_targets.log \
 	  || { tail -n 5 $(CHECKS_DIR)/layout_targets.log; exit 1; }
 
 # The kit's own technology file still names the layers above M7.
-gds-layers: $(PNR_DIR)/final.gds
-	$(PYTHON_EXE) scripts/check_gds_layers.py $(PNR_DIR)/final.gds $(KIT_PLATFORM)/KLayout/asap7.lyt
+gds-layers: $(LAYOUT_DIR)/final.gds
+	$(PYTHON_EXE) scripts/check_gds_layers.py $(LAYOUT_DIR)/final.gds $(KIT_PLATFORM)/KLayout/asap7.lyt
 
 # Every chain shifts a random pattern through on the final netlist.
-scan-shift: $(PNR_DIR)/final.v
-	$(MAKE) --no-print-directory scan-shift-run SCAN_NETLIST=$(PNR_DIR)/final.v
+scan-shift: $(LAYOUT_DIR)/final.def
+	$(MAKE) --no-print-directory scan-shift-run SCAN_NETLIST=$(LAYOUT_DIR)/final.v SCAN_CHAIN_RECORD=$(LAYOUT_CHAINS)
 
 # HAND-OFF
 # The routed block as the chip receives it. The timing models are written from a copy of the
@@ -134,22 +193,22 @@ $(HANDOFF_SDC): constraints/flow.sdc constraints/func.sdc flow/handoff/view_sdc.
 	tclsh flow/handoff/view_sdc.tcl constraints/flow.sdc $@
 	! grep -q set_driving_cell $@
 
-$(HANDOFF_DIR)/$(DESIGN).gds: $(PNR_DIR)/final.gds
+$(HANDOFF_DIR)/$(DESIGN).gds: $(LAYOUT_DIR)/final.gds
 	mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/$(DESIGN).v: $(PNR_DIR)/final.def
+$(HANDOFF_DIR)/$(DESIGN).v: $(LAYOUT_DIR)/final.def
 	mkdir -p $(@D)
-	cp $(PNR_DIR)/final.v $@
+	cp $(LAYOUT_DIR)/final.v $@
 
 $(HANDOFF_DIR)/trim_stack.tcl: flow/platform/trim_stack.tcl
 	mkdir -p $(@D)
 	cp $< $@
 
-# The grid's feed points are written at the floorplan, which the final layout keeps.
-$(HANDOFF_DIR)/$(DESIGN)_feed_points.tsv: $(PNR_DIR)/final.def
+# The grid's feed points are written at the 1.0 floorplan, which the final layout keeps.
+$(HANDOFF_DIR)/$(DESIGN)_feed_points.tsv: $(LAYOUT_DIR)/final.def
 	mkdir -p $(@D)
-	cp $(PNR_DIR)/feed_points.tsv $@
+	cp $(RELEASE_10_BUILD)/pnr/feed_points.tsv $@
 
 # Chains traced through the netlist from scan_in to scan_out; a broken chain fails.
 $(HANDOFF_DIR)/$(DESIGN)_scan.tsv: $(HANDOFF_DIR)/$(DESIGN).v scripts/handoff/scan_chains.py
@@ -170,11 +229,11 @@ $(HANDOFF_CHECKS)/lib/%.lib: $(LIB_DIR)/%.lib
 # The session also writes the port slacks against the reference pins and the clock arrivals at
 # the registers into the checks folder.
 define handoff_sdc_rule
-$(HANDOFF_DIR)/$(DESIGN)_$(1)_$(2).sdc: constraints/$(1).sdc $(HANDOFF_DIR)/$(DESIGN)_$(2).spef $(PNR_DIR)/final.def \
+$(HANDOFF_DIR)/$(DESIGN)_$(1)_$(2).sdc: constraints/$(1).sdc $(HANDOFF_DIR)/$(DESIGN)_$(2).spef $(LAYOUT_DIR)/final.def \
     $(subst _SS_,_$(2)_,$(HANDOFF_SEQ_LIBS)) flow/handoff/resolve_sdc.tcl flow/handoff/port_slacks.tcl
 	mkdir -p $(HANDOFF_CHECKS)
 	HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_CONSTRAINTS=constraints/$(1).sdc HANDOFF_SDC=$$@ \
-	HANDOFF_LEFS='$(HANDOFF_LEFS)' HANDOFF_LIBS='$(call handoff_libs,$(2))' HANDOFF_DEF=$(PNR_DIR)/final.def \
+	HANDOFF_LEFS='$(HANDOFF_LEFS)' HANDOFF_LIBS='$(call handoff_libs,$(2))' HANDOFF_DEF=$(LAYOUT_DIR)/final.def \
 	HANDOFF_SPEF=$(HANDOFF_DIR)/$(DESIGN)_$(2).spef HANDOFF_REPORTS=$(HANDOFF_CHECKS) \
 	  openroad -no_init -threads $(HANDOFF_THREADS) -exit flow/handoff/resolve_sdc.tcl \
 	  > $(HANDOFF_CHECKS)/resolve_$(1)_$(2).log 2>&1 || { tail -n 20 $(HANDOFF_CHECKS)/resolve_$(1)_$(2).log; exit 1; }
@@ -238,6 +297,7 @@ $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(cal
 handoff-timing: $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECKS)/timing_$(mode)_$(corner).tsv))
 
 clean:
-	rm -rf $(SYNTH_DIR) $(BUILD)/equiv $(PNR_DIR) $(PLATFORM_DIR) $(PLATFORM_OK) $(SIGNOFF_OUT)
+	rm -rf $(SYNTH_DIR) $(BUILD)/equiv $(PNR_DIR) $(PLATFORM_DIR) $(PLATFORM_OK) $(SIGNOFF_OUT) $(ECO_DIR) \
+	  $(BUILD)/eco_diff $(RELEASE_10_BUILD)
 
 FORCE:

@@ -42,6 +42,10 @@ step floorplan make pnr-check
 step equiv     make equiv-placed
 step early     make early
 
+# RELEASE 1.0 AND THE 1.1 NETLIST DIFFERENCE
+step release   make release-1.0
+step eco-diff  make eco-diff
+
 [ -n "$failed_steps" ] && echo "failed:$failed_steps"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -5,10 +5,15 @@ design = "design.json"
 # twice its usual time.
 patience = 2
 
+# Release 1.1 is an ECO of the 1.0 layout; an intermediate layout of the ECO is judged with
+# -D layout=FOLDER.
+[vars]
+layout = "build/eco"
+
 [files]
 synth = "build/synth/rpl_engine.v"
-def = "build/pnr/final.def"
-gds = "build/pnr/final.gds"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 # The stack is cut to M7 at build time, so the technology LEF is the trimmed copy.
 [platform]
@@ -103,12 +108,29 @@ reason = "The flow swaps the flops for scan flops after the floorplan and stitch
 [[allow]]
 what = "constant_output"
 names = [
-  "cd_data[12]", "cd_data[13]", "cd_data[14]", "cd_data[15]", "cd_data[16]", "cd_data[17]", "cd_data[18]", "cd_data[19]",
+  "cd_data[13]", "cd_data[14]", "cd_data[15]", "cd_data[16]", "cd_data[17]", "cd_data[18]", "cd_data[19]",
   "cd_data[20]", "cd_data[21]", "cd_data[22]", "cd_data[23]", "cd_data[24]", "cd_data[25]", "cd_data[26]", "cd_data[27]",
   "cd_data[28]", "cd_data[29]", "cd_data[30]", "cd_data[31]", "cd_data[32]", "cd_data[33]", "cd_data[34]", "cd_data[35]",
   "cd_data[36]", "cd_data[37]", "cd_data[38]", "cd_data[39]", "cd_data[40]",
 ]
 reason = "The reserved field of the commit descriptor is driven low."
+
+# RELEASE 1.1
+# Release 1.1 is a functional ECO of the routed 1.0 layout, which 'make release-1.0' rebuilds.
+[frozen]
+start = "build/release-1.0/pnr/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = [
+  "u_commit.c1_dispatched$_DFF_P_", "u_commit.c2_dispatched$_DFF_P_", "u_commit.c3_dispatched$_DFF_P_",
+  "u_commit.g_late[4].g_release.dispatched_q$_DFF_P_", "u_commit.g_slot[0].dispatched_q$_DFF_P_",
+  "u_commit.g_slot[1].dispatched_q$_DFF_P_", "u_commit.g_slot[2].dispatched_q$_DFF_P_",
+  "_122248__17",
+  "_092039_", "_092040_", "_092041_", "_092042_", "_092043_", "_092044_", "_092045_", "rebuffer1108", "rebuffer10250",
+]
+reason = """The 1.1 change adds the DISPATCHED flag to the routed 1.0 layout, whose floorplan, placement and clock tree stay. \
+The seven flag registers are new sinks of the clock tree, on the nets of their neighbours. The tie cell that drove \
+cd_data[12] low is removed, and so are the gates and buffers of the old read data cones of ID bits 0 and 1, which the \
+patch's cones replace and which nothing reads after it."""
 
 [[allow]]
 what = "unread_input"
@@ -187,22 +209,22 @@ workload = "test=workload,seed=1"
 [[fault]]
 name = "wide_m7_straps"
 build = "/usr/bin/python3 tests/faults/widen_m7_straps.py"
-needs = ["build/pnr/final.def"]
-command = "make -o build/pnr/final.def -o build/pnr/final.gds layout-targets"
+needs = ["build/eco/final.def"]
+command = "make -o build/eco/final.def -o build/eco/final.gds layout-targets"
 says = "FAIL tracks M7"
 
 [[fault]]
 name = "m8_strap"
 build = "$PYTHON_EXE tests/faults/add_m8_strap.py"
-needs = ["build/pnr/final.gds"]
-command = "make -o build/pnr/final.def -o build/pnr/final.gds gds-layers"
+needs = ["build/eco/final.gds"]
+command = "make -o build/eco/final.def -o build/eco/final.gds gds-layers"
 says = "FAIL gds_layers"
 
 [[fault]]
 name = "open_scan_input"
 build = "/usr/bin/python3 tests/faults/cut_scan_chain.py"
-needs = ["build/pnr/final.v"]
-command = "make -o build/pnr/final.def -o build/pnr/final.gds scan-shift"
+needs = ["build/eco/final.v"]
+command = "make -o build/eco/final.def -o build/eco/final.gds scan-shift"
 says = "SCAN FAIL"
 
 [[fault]]
