@@ -155,31 +155,31 @@ ROUTED_PICTURE := runs/routed.png
 
 routed-picture: $(ROUTED_PICTURE)
 
-$(ROUTED_PICTURE): $(PNR_DIR)/final.def flow/layout_picture.tcl
+$(ROUTED_PICTURE): $(LAYOUT_DIR)/final.def flow/layout_picture.tcl
 	PICTURE_LEFS='$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) $(addprefix $(PLATFORM_DIR)/lef/,$(addsuffix .lef,$(MACROS)))' \
-	PICTURE_DEF=$(PNR_DIR)/final.def PICTURE_FILE=$(PNR_DIR)/routed_large.png PICTURE_WIDTH=3200 \
-	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/layout_picture.tcl > $(PNR_DIR)/routed_picture.log 2>&1 \
-	  || $(call pnr_log_tail,$(PNR_DIR)/routed_picture.log)
-	convert $(PNR_DIR)/routed_large.png -resize 800x -colors 64 $@
+	PICTURE_DEF=$(LAYOUT_DIR)/final.def PICTURE_FILE=$(LAYOUT_DIR)/routed_large.png PICTURE_WIDTH=3200 \
+	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/layout_picture.tcl > $(LAYOUT_DIR)/routed_picture.log 2>&1 \
+	  || $(call pnr_log_tail,$(LAYOUT_DIR)/routed_picture.log)
+	convert $(LAYOUT_DIR)/routed_large.png -resize 800x -colors 64 $@
 
 # HAND-OFF VIEWS
 # Each corner's parasitics and timing model come from a laypnr session of its own, single-threaded,
-# on the final database. The logs go beside the views, out of the flow's own folders.
+# on the final database of the ECO. The logs go beside the views, out of the flow's own folders.
 HANDOFF_DIR  := $(BUILD)/handoff
 HANDOFF_LOGS := $(HANDOFF_DIR)/logs
 HANDOFF_SDC  := $(HANDOFF_LOGS)/views.sdc
 
-HANDOFF_RUN = $(PNR_MAKE) run NUM_CORES=1 LOG_DIR=$(abspath $(HANDOFF_LOGS)) \
-  HANDOFF_DB=$(abspath $(PNR_DIR))/final.odb HANDOFF_DIR=$(abspath $(HANDOFF_DIR))
+HANDOFF_RUN = $(ECO_MAKE) run NUM_CORES=1 LOG_DIR=$(abspath $(HANDOFF_LOGS)) \
+  HANDOFF_DB=$(abspath $(LAYOUT_DIR))/final.odb HANDOFF_DIR=$(abspath $(HANDOFF_DIR))
 
-$(HANDOFF_DIR)/$(DESIGN)_%.lib $(HANDOFF_DIR)/$(DESIGN)_%.spef: $(PNR_DIR)/final.def $(HANDOFF_SDC) flow/handoff/views.tcl
+$(HANDOFF_DIR)/$(DESIGN)_%.lib $(HANDOFF_DIR)/$(DESIGN)_%.spef: $(LAYOUT_DIR)/final.def $(HANDOFF_SDC) flow/handoff/views.tcl
 	mkdir -p $(HANDOFF_LOGS)
 	$(HANDOFF_RUN) RUN_SCRIPT=$(abspath flow/handoff/views.tcl) RUN_LOG_NAME_STEM=views_$* \
 	  HANDOFF_CORNER=$* HANDOFF_SDC=$(abspath $(HANDOFF_SDC)) > $(HANDOFF_LOGS)/views_$*.make.log 2>&1 \
 	  || $(call pnr_log_tail,$(HANDOFF_LOGS)/views_$*.make.log)
 	! grep -E '^\[ERROR' $(HANDOFF_LOGS)/views_$*.log
 
-$(HANDOFF_DIR)/$(DESIGN).lef: $(PNR_DIR)/final.def flow/handoff/abstract.tcl
+$(HANDOFF_DIR)/$(DESIGN).lef: $(LAYOUT_DIR)/final.def flow/handoff/abstract.tcl
 	mkdir -p $(HANDOFF_LOGS)
 	$(HANDOFF_RUN) RUN_SCRIPT=$(abspath flow/handoff/abstract.tcl) RUN_LOG_NAME_STEM=abstract \
 	  > $(HANDOFF_LOGS)/abstract.make.log 2>&1 || $(call pnr_log_tail,$(HANDOFF_LOGS)/abstract.make.log)
