@@ -278,3 +278,90 @@ own. The protocol models were then brought to the design as built (tags and
 flags freed at the release, the release queue, superseding bypass entries,
 three-stage lane results, port stalls) and find no counterexample with
 ``make model``; the bench runs above cover the same changes at full size.
+
+Release 1.1 review
+==================
+
+The DISPATCHED flag of release 1.1 (``cd_data[12]``, ID 0x52504C02) was
+reviewed from the interface, the specification and the RTL, with directed and
+random testbenches written for the review. Those testbenches were scratch
+files outside the repository and were not kept. The RTL needed no change. F1, F3 and
+F4 are fixed in the documents, and F2 is not fixed in release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - F1
+     - A reject that an SA init marks after its P3, for example a REPLAY
+       waiting behind a head whose lane result is still out, is released as
+       SA_INIT with the bit at 0. The RTL is right, since the packet is never
+       dispatched, but the interface (Dispositions) and the specification
+       (SA init) gave the bit as 1 for every packet that the init meets
+       later.
+     - low
+     - Documents only. The bit is 1 exactly when the packet passed the
+       pre-check. The SA init table of the specification has a row for a
+       pass and a row for a reject past P4.
+     - test=review_cases (reject behind a waiting head)
+   * - F2
+     - With ``dsp_ready`` low, packet X passes the pre-check and its word
+       waits in the dispatch queue, while its entry waits for a result from
+       P4. Two lanes return X's tag in one cycle, which only a lane fault can
+       do. X is released as RESULT_CONFLICT with the bit at 1 and dispatched
+       after its release. The rule that a packet with the bit at 1 was
+       dispatched before its release does not hold here. A single result
+       with correct echoes for a queued tag would do the same, which the
+       lane rules already exclude.
+     - low
+     - None in release 1.1. The behaviour dates from release 1.0 and needs a
+       lane fault. Its fix is a sent flag per entry, set at the ``dsp_*``
+       transfer, which is 128 flops and beyond a functional ECO. The
+       interface states the exception under Where requests meet.
+     - test=review_cases (conflict on a queued word), which pins the
+       behaviour as built
+   * - F3
+     - The interface said that at the release the packet buffer knows
+       whether a lane output belongs to the packet and can free it. The
+       engine only knows that it took the packet's lane result at least
+       2B + 4 ``core_clk`` edges (8 at B = 2) before the release edge.
+     - medium
+     - The interface gives that guarantee and leaves the order of a lane's
+       output and its result to the system. The integration notes repeat
+       it for the chip.
+     - none, a rule outside the block
+   * - F4
+     - The interface told the packet buffer to use the bit only where ID
+       reads 0x52504C02, which would shut out later releases.
+     - low
+     - The bit is used from ID 0x52504C02 on, comparing IDs as numbers.
+     - none, text only
+   * - slots
+     - The specification gave the release queue B + 1 slots. At B = 1 the
+       RTL and the pipeline model have 3, because Cw is C5 for B of 1 as for
+       B of 2 and the count is (w + 1) / 2.
+     - low
+     - Specification text (Release queue, Reorder buffer and the protocol
+       model table).
+     - none, text only
+
+The review also worked these cases through, and each came out correct: a
+packet in P0 held by back-pressure at the init's C0, in P1 at C0 or in any
+read slot up to Cw, and in P3 in the init's C0 cycle (bit 0 in each), P2 or P4
+at C0 (impossible, write slots), a word queued behind a low ``dsp_ready``
+(bit 1, dispatched after the acknowledge), a dispatched packet with its result
+outstanding and one with its result back before its commit (bit 1), a flush in
+C0 (impossible, the init has priority), C0 to Cw and the release queue under a
+low ``cd_ready`` (fixed at C0), two inits back to back, a core reset (the slot
+valid flags hide unreset bits), a result with a wrong echo (dropped, the entry
+keeps waiting), a conflict on a dispatched waiting entry (code 6, bit 1), a
+result for a flushed dispatched packet (taken), a stale code of an earlier
+occupant of the ROB entry (the done flag guards it), LATE_REPLAY (bit 1), the
+init's pseudo-commit bit (never reaches the port), the carry at B = 1 to 4
+(random runs of about 40,000 packets and 150 inits at each B agreed with
+``dsp_*``), and the field layout and ID in simulation.

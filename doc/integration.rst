@@ -226,6 +226,12 @@ The min delays are 0. In the functional mode ``scan_in`` and ``scan_out`` are
 false paths, and each reset pin is bounded by a max delay of one period of its
 clock that ignores clock latency.
 
+The engine takes a packet's lane result at least 2B + 4 ``core_clk`` edges (8
+at B = 2) before its release on ``cd_*``, but never sees the lane's output to
+the packet buffer. Where the buffer frees a lane output at a release with the
+dispatched bit set, the chip must deliver that output to the buffer by the
+release (*rpl_engine interface*, section Dispositions).
+
 Clocks
 ======
 

@@ -110,10 +110,10 @@ Order and counts
 Every descriptor accepted on ``pd_*`` is released exactly once on ``cd_*``, in
 the order of acceptance, unless a core reset removes it first. A descriptor
 that passes the pre-check is dispatched exactly once on ``dsp_*``, in the same
-order, before its release. Rejected descriptors are not dispatched, and an SA
-init can flush a packet before or after its dispatch (see Where requests
-meet). The release says which, in the dispatched bit of the commit
-descriptor.
+order, and before its release unless a lane fault completes it first (see
+Where requests meet). Rejected descriptors are not dispatched, and an SA
+init can flush a packet before or after its dispatch. The release says which,
+in the dispatched bit of the commit descriptor.
 
 Each accepted descriptor takes a reorder buffer tag. Tags are given out in
 order of acceptance, rejects included, starting from 0 after a core reset and
@@ -187,7 +187,7 @@ bits     field        content
 ======== ============ ======================================
 2:0      disposition  code from the table below
 11:3     sa           SA index
-12       dispatched   1 when the packet was sent on ``dsp_*``
+12       dispatched   1 when the packet passed the pre-check
 40:13    reserved     driven 0
 127:41   handle       the descriptor's 87-bit handle
 ======== ============ ======================================
@@ -218,21 +218,28 @@ code name             dispatched meaning
 
 Where REPLAY and DUPLICATE both apply, the engine gives REPLAY.
 
-The dispatched bit is 1 when the packet was transferred on ``dsp_*`` and 0 when
-it never was. A dispatched packet is released only after its lane result has
-come back, so at the release the packet buffer knows whether a lane output
-belongs to the packet and can free it.
+The dispatched bit is 1 exactly when the packet passed the pre-check, so it has
+been or will be transferred on ``dsp_*``, and 0 when it is never transferred. A
+packet with the bit at 1 is released only after its lane result has come back.
+The engine guarantees that it took that result at least 2B + 4 ``core_clk``
+edges before the edge of the release transfer (8 edges at B = 2). It does not
+see the lane's output to the packet buffer, so the order of a lane's output and
+its result is the system's to keep. Where every lane delivers its output no
+later than its result, the packet buffer can free the output at a release with
+the bit at 1.
 
 For SA_INIT the bit tells the two ways of a flush apart. An init that meets a
 packet before the pre-check has queued it for dispatch stops the dispatch, and
-the packet is released with the bit at 0. A packet that the init meets later is
-dispatched, waits for its lane result and is released with the bit at 1. This
-includes a packet whose dispatch word is held back by a low ``dsp_ready`` when
-the init meets it, which is then dispatched once ``dsp_ready`` rises, possibly
-after the SA_INIT write has been acknowledged. The cycle that divides the two
-cases is given in the specification (section SA init). Seen from the ports,
-which case a flushed packet falls in is free, but the bit always agrees with
-``dsp_*``.
+the packet is released with the bit at 0. A packet that had passed the
+pre-check when the init met it is dispatched, waits for its lane result and is
+released with the bit at 1. This includes a packet whose dispatch word is held
+back by a low ``dsp_ready`` when the init meets it, which is then dispatched
+once ``dsp_ready`` rises, possibly after the SA_INIT write has been
+acknowledged. A packet that the pre-check rejected as REPLAY or DUPLICATE and
+that the init meets later is released as SA_INIT with the bit at 0, because it
+is never dispatched. The cycle that divides the first two cases is given in
+the specification (section SA init). Seen from the ports, which case a flushed
+packet falls in is free, but the bit always agrees with ``dsp_*``.
 
 Anti-replay rules
 =================
@@ -361,7 +368,8 @@ read-only registers and bits are ignored. Unused bits read 0.
 
 ID. Release 1.0 read 0x52504C01 and drove bit 12 of the commit descriptor to
 0. A packet buffer that must work with both releases uses the dispatched bit
-only where ID reads 0x52504C02.
+from ID 0x52504C02 on. ID values compare as numbers, and later releases read
+higher values.
 
 ENABLE. ``pd_ready`` stays low until the reset sweep has ended and ENABLE is 1.
 Software sets ENABLE after a core reset once every key that the lanes held
@@ -540,6 +548,13 @@ register or port. The bench takes any outcome marked as free.
      - RESULT_CONFLICT set. If the tag's packet is waiting, it completes and
        is released as RESULT_CONFLICT, whatever the verdicts and echoes.
        Otherwise the results are dropped and RESULT_ERROR is set as well.
+       A packet whose dispatch word still waits behind a low ``dsp_ready``
+       counts as waiting. A conflict on its tag, which only a lane fault can
+       give because the tag has not been sent, completes it, and it is
+       released as RESULT_CONFLICT with the dispatched bit at 1 and
+       dispatched after its release once ``dsp_ready`` rises. This is the one
+       case in which a packet is dispatched after its release, and its lane
+       output then comes after the release as well.
    * - Result for a packet flushed by an SA init
      - If the packet was dispatched, its result is taken as usual and the
        packet is released as SA_INIT with the dispatched bit at 1. It is not

@@ -275,7 +275,7 @@ acceptance and release under ``cd_ready`` back-pressure, when releases wait in
 the release queue. With ``cd_ready`` high the release completes at the end of
 Cw, so the timing is the same. Every entry, reject included, passes through C0
 to Cw and the release queue in order, so the free pointer follows the head by
-at most B + 1 entries.
+at most as many entries as the release queue has slots.
 
 Tags are the entry indexes. They are given out in order from the tail, which
 starts at 0 after a core reset.
@@ -385,7 +385,15 @@ completed the entry, and a result can only come for a dispatched packet. A
 flush sets the entry's flushed flag and leaves its code alone, and the flushed
 flag alone turns the disposition into SA_INIT in C1. A dispatched packet that
 an init flushed therefore keeps the bit, and one that the init stopped before
-its dispatch has code SA_INIT from P4 and gets 0.
+its dispatch has code SA_INIT from P4 and gets 0. A reject that an init flushes
+later keeps its REPLAY or DUPLICATE code and gets 0 as well.
+
+The entry waits for its result from P4, while its word may still be in the
+dispatch queue. A lane fault that returns the tag on two lanes in that time
+completes the entry as a conflict, and the packet is then released with the
+bit at 1 before its word leaves, as the interface states under Where requests
+meet. Holding such a packet until its word has left would need a sent flag per
+entry, set at the ``dsp_*`` transfer.
 
 The bit is registered with the disposition at the end of C0 (``c1_dispatched``)
 and travels beside it through C1, C2, C3 and the control stages C4 to C(w-1).
@@ -487,14 +495,15 @@ out of the loop, and the parallel deltas take the 64-bit select out of it.
 Release queue
 -------------
 
-Releases wait in a release queue of B + 1 slots that drives ``cd_*``. Every
-packet commit takes the next slot at C0, and an SA init takes none. C1 loads
-the handle and SA, and the disposition and the dispatched bit follow at the end
-of C(w-1), so ``cd_valid`` rises in Cw. A commit starts only when a slot is
-free, so a release never waits inside the pipeline. A commit that starts at s
-releases at the end of s + 2B + 1 when ``cd_ready`` is high, so at full rate at
-most B + 1 commits are between C0 and their release and the queue never stops
-the flow.
+Releases wait in a release queue that drives ``cd_*``. It has (w + 1) / 2
+slots, with w the index of Cw. That is B + 1 for B of 2 or more and 3 for B of
+1, because Cw is C5 for B of 1 as for B of 2. Every packet commit takes the
+next slot at C0, and an SA init takes none. C1 loads the handle and SA, and the
+disposition and the dispatched bit follow at the end of C(w-1), so
+``cd_valid`` rises in Cw. A commit starts only when a slot is free, so a
+release never waits inside the pipeline. A commit releases at the end of its
+Cw when ``cd_ready`` is high, so at full rate no more commits are between C0
+and their release than there are slots, and the queue never stops the flow.
 Under ``cd_ready`` back-pressure the commits stop once every slot is taken,
 the tags fill up, and ``pd_ready`` falls when all 128 are in use.
 
@@ -540,11 +549,13 @@ every later packet of the SA that could match them is either flushed or judged
 against the new window.
 
 A packet marked by the end of its P3 is not dispatched, including one in P3 in
-the init's C0 cycle. One marked later has been, or will be, dispatched, stays
-waiting for its lane result, and is released only after the result has come
-back, so that no result can arrive for a tag that has been given out again.
-Its dispatched bit is then 1, and that of a packet marked by the end of its P3
-is 0.
+the init's C0 cycle, and its dispatched bit is 0. One marked later that passed
+the pre-check has been, or will be, dispatched, stays waiting for its lane
+result, and is released only after the result has come back, so that no
+result can arrive for a tag that has been given out again. Its dispatched bit
+is 1. A reject marked later has no result to wait for and is released as
+SA_INIT with the bit at 0, for example a REPLAY that waits behind a head whose
+result is still out.
 
 C0 is a read slot, and so are P1 and P3, so the init's C0 meets a packet of its
 SA in one of these places:
@@ -565,10 +576,14 @@ SA in one of these places:
      - entry compare, and P3 sees the start
      - none
      - 0
-   * - past P4, commit not started
+   * - past P4 after a pass, commit not started
      - entry compare
      - queued or sent
      - 1
+   * - past P4 after a reject, commit not started
+     - entry compare
+     - none
+     - 0
    * - commit started
      - entry compare, pending flag only
      - unchanged
@@ -985,7 +1000,7 @@ low sequence number     3 bits                        3 bits
 ESN                     0 to 15 (high half 0 or 1)    0 to 15 (high half 0 or 1)
 sequence numbers        0, 1, 5, 6, or all 8          0, 1, 5, 6, or 0 and 1
 bypass entries          implied by the commit queue   B = 2, also 3 and 4 (and 1)
-release queue           3 packets                     B + 1 slots
+release queue           3 packets                     B + 1 slots, 3 at B = 1
 packets per run         3 or 4                        3 or 4
 SA inits per run        0 or 1                        0 or 1
 lane faults per run     0 or 1                        0 or 1

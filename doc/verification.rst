@@ -14,7 +14,11 @@ How the model judges a packet
 
 Release order, the dispatch word, counters and flags are checked exactly, and
 so is the dispatched bit of every release, which must be 1 exactly when the
-packet was seen on ``dsp_*``. The commit disposition is exact too, because
+packet was seen on ``dsp_*``. The one exception is the lane fault of the
+interface's Where requests meet: the model takes a word held on ``dsp_*`` by a
+low ``dsp_ready`` as proof that its entry waits, so a conflict on its tag
+completes it, and the packet must then be released with the bit at 1 and
+dispatched next, after its release. The commit disposition is exact too, because
 commits happen in release order and the model's committed window at each
 commit is known. The pre-check may read a window that a commit in flight is
 about to change, so its verdict is accepted if some window state that the read
@@ -53,8 +57,10 @@ test=commit_patterns   x,y,x and x,x,x and x,y,x,y at full rate with replays,
 test=review_cases      the second-review cases: SA init against a packet in P0,
                        ENABLE after a core reset, register reset during an SA
                        init write, ROB entry reuse; SA inits on either side of
-                       a packet's P3 with the dispatched bit, and the port stall
-                       cases of the protocol models M11 and M12
+                       a packet's P3 with the dispatched bit, the port stall
+                       cases of the protocol models M11 and M12, a reject
+                       flushed behind a waiting head, and a lane conflict on
+                       a queued word
 test=mixed (2 seeds)   everything at once: ready toggling, gaps, forged ICVs,
                        SA inits, bad lane results, ENABLE toggles
 =====================  =========================================================
@@ -108,9 +114,9 @@ package route of the top deposit does not reach them.
 SA init and the dispatched bit
 ------------------------------
 
-Three cases at the end of ``test=review_cases`` aim at the dispatched bit and
-at the two planted faults of the protocol models that show only under a port
-stall.
+Five cases at the end of ``test=review_cases`` aim at the dispatched bit, at
+the two planted faults of the protocol models that show only under a port
+stall, and at two findings of the review of release 1.1.
 
 * Dispatch boundary. In each of 16 rounds an SA init is written for a fresh
   SA, and one packet of that SA is sent a round-dependent number of cycles
@@ -138,6 +144,21 @@ stall.
   is still held. X must be ICV_FAIL with bit 1, and the copy DUPLICATE, never
   dispatched, with bit 0. With an ICV pass the copy would be REPLAY either way,
   so only the fail tells the two flag rules apart.
+* Reject behind a waiting head. SA 222 seq 10 commits PASS. A packet of SA 223
+  is dispatched with its result held, so it blocks the head. Behind it come
+  SA 222 seq 20 (passes), seq 10 (REPLAY) and a copy of seq 20 (DUPLICATE),
+  then SA 223 seq 2. Once that last packet is dispatched, every verdict of SA
+  222 is in place, and the SA init of SA 222 is written before the head's
+  result is let go. Seq 20 must leave as SA_INIT with bit 1, and the REPLAY
+  and the DUPLICATE as SA_INIT, never dispatched, with bit 0.
+* Conflict on a queued word. With ``dsp_ready`` low, SA 224 seq 30 passes the
+  pre-check and its word waits on ``dsp_*``. Two lanes return its tag in one
+  cycle, one with a wrong SA echo and one with a wrong sequence echo. With
+  ``dsp_ready`` still low the packet must leave as RESULT_CONFLICT with bit 1
+  while its word is still on ``dsp_*``, STATUS must read RESULT_CONFLICT set
+  and RESULT_ERROR clear, and the word must be transferred after the release
+  once ``dsp_ready`` rises. This pins the behaviour as built. Its lane result
+  is taken off the bench's lanes, and a new copy of seq 30 must pass.
 
 Release queue proof
 -------------------
@@ -198,7 +219,8 @@ Figures
 
 From run v11_function_r2, ``signoff run signoff/rpl_engine.toml --only
 lock,design,bench,coverage,mutants --out build/signoff/v11_function_r2 -j 6``,
-on the RTL with the dispatched bit (ID 0x52504C02) and the bench as it stands:
+on the RTL with the dispatched bit (ID 0x52504C02) and the bench before the two
+cases of the release 1.1 review:
 
 ==============================  =================  =========
 Figure                          Result             Bar
@@ -218,6 +240,26 @@ branch not covered are the default arm of the register port's state machine,
 which only its three unused state codes would reach. Outside sign-off,
 ``make xcheck`` and ``make formal`` pass, and the white-box
 ``test=counter_carry`` gives BENCH PASS.
+
+Run v11_review_bench, ``signoff run signoff/rpl_engine.toml --only
+lock,design,bench,coverage --out build/signoff/v11_review_bench -j 3``, has the
+bench with the two cases of the release 1.1 review and the model's rule for a
+held word. It reports:
+
+::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 61 s
+   PASS  bench        16 of 16 items passed, 176 s
+   PASS  coverage     3 of 3 items passed, 182 s
+   figures: bench_cycles_per_commit=2 bench_precheck_latency_cycles=5
+   SIGNOFF PARTIAL rpl_engine (not signed off): 4 passed; not run: mutants, ...
+
+All 12 bench runs give BENCH PASS, lines are 99.7% (397 of 398) and branches
+99.3% (138 of 139), with the same line and branch uncovered as above. PARTIAL
+only says that the other groups were not asked for. The mutants were not run
+again on this bench, so the mutant figures below are from the bench before
+these two cases.
 
 We ran two more draws, each with ``signoff run signoff/rpl_engine.toml --only
 mutants --seed N --out build/signoff/v11_mutants_sN -j 3``, side by side. Their
@@ -341,6 +383,14 @@ queued words case (M11)               queue credit only when the queue is empty 
                                       (mutant 96 of seed 11)                           dispatched 0 ... bit 0"
 held release case (M12)               pending flag cleared when the entry starts its   "released as PASS, the test expects
                                       commit, a stand-in for clearing it at Cw         DUPLICATE", "copy dispatched 1 with bit 1"
+reject behind a waiting head          bit 1 expected for the two rejects               "released as SA_INIT, dispatched 0, bit 0,
+                                                                                       expected ... bit 0" for both (the message
+                                                                                       text was not flipped with the test)
+reject behind a waiting head          bit 1 for every flushed entry whose code is not  two MODEL ERRORs "released as SA_INIT with
+                                      SA_INIT, in ``rpl_commit``                       dispatched bit 1, but it was never
+                                                                                       dispatched", and the case fails for both
+conflict on a queued word             bit 0 expected at the release                    "released as RESULT_CONFLICT, bit 1, word
+                                                                                       still on dsp_* 1"
 echo mismatch on each lane            lane 0 takes a single result with a wrong        "echo mismatch on lane 0: RESULT_ERROR reads
                                       echo (mutant 24 of seed 11)                      0, model expects 1"
 every window bit                      commit copy, bank 1 slice 2, write bit 65        SA 337 seq 0x2c0 "released as PASS, the
@@ -351,12 +401,14 @@ snapshots after a core reset          REPLAY snapshot without its reset and its 
                                       reset clock enable                               read 0x89abcdef, expected 0x00000000"
 ====================================  ===============================================  ==============================================
 
-The bad inputs from the dispatched bit on were copies of the RTL in a scratch
-folder outside the repository, each built with the bench in Verilator and run
-with ``test=review_cases`` (the three SA init cases), ``test=lanes``,
-``test=window`` or the white-box ``test=counter_carry``. The dispatched bit
-check was run on the 1.0 RTL with ``test=workload``, ``test=review_cases``
-and ``test=registers``.
+The bad inputs from the dispatched bit on were copies of the RTL or of the
+bench in a scratch folder outside the repository, each built with the bench in
+Verilator and run with ``test=review_cases`` (the SA init cases),
+``test=lanes``, ``test=window`` or the white-box ``test=counter_carry``. The
+dispatched bit check was run on the 1.0 RTL with ``test=workload``,
+``test=review_cases`` and ``test=registers``. Each copy for the two cases of
+the release 1.1 review differed from the repository in one line only, and the
+repository itself was not changed for them.
 
 Known weaknesses
 ----------------
@@ -387,7 +439,10 @@ Known weaknesses
 * The held release case was seen to fail on a pending flag cleared at C0, not
   on one cleared at Cw as in M12, because the commit carries no ROB entry
   index to Cw from which such a copy could be built.
-* The dispatched bit is checked against ``dsp_*`` only. That the packet buffer
-  may free a lane output at a release with the bit set rests on the rule that
-  a flushed, dispatched packet waits for its result, which the model and the
-  queued words case check.
+* The dispatched bit is checked against ``dsp_*`` only. The bench checks that
+  a packet with the bit set has had its result taken before its release, and
+  not when its lane output reaches the packet buffer, which the interface
+  leaves to the system.
+* The model knows only the word on ``dsp_*`` as waiting. A lane fault on a
+  word queued behind it, or a single result with a right echo for a queued
+  word, is not modelled and would be reported as a mismatch.
