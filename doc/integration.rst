@@ -9,19 +9,80 @@ out flat with 22 SRAM macros and 84,364 placed cells (s04), 286.038 um wide and
 ports is specified in the *rpl_engine interface* document, and these notes
 cover what the chip needs to place, connect, time, clock, test and supply it.
 
-Every figure below names the run that it comes from. The layout is the release
-layout r11, built from a clean checkout, and it was signed off in run s04 and
-again with the release bars in run s05, which gave the same figures.
+Every figure below names the run that it comes from. Release 1.1 is a
+functional ECO of the release 1.0 layout r11 (run e01), signed off in run s06.
+The section Release 1.1 lists what the ECO changed; the sections after it give
+release 1.0's figures (r11, signed off in s04 and with the release bars in s05)
+wherever 1.1 left them as they were.
 Figures marked h01 were measured on r11 by the hand-off targets (``make
 handoff``, ``handoff-check``, ``handoff-readback`` and ``handoff-timing``) with
 the router's extraction.
+
+Release 1.1
+===========
+
+What changed at the ports:
+
+* ``cd_data[12]`` is the dispatched bit of the commit descriptor (see the
+  interface document, Commit descriptor and Dispositions). In 1.0 a tie cell
+  drove it low; in 1.1 a port buffer like its neighbours' drives it from the
+  release queue.
+* The ID register reads 0x52504C02.
+* Nothing else: ports, pin shapes, pin order, outline, grid and feed points are
+  those of 1.0, which the sign-off command's frozen check confirms against the
+  rebuilt 1.0 database (s06). The abstract and the feed point list are
+  therefore unchanged apart from the new port buffer behind ``cd_data[12]``.
+
+What changed inside:
+
+==============================  ===============================================
+Item                            Release 1.1 (e01, s06)
+==============================  ===============================================
+Cells added                     51: seven scan flops of the flag, 42 gates, the
+                                port buffer of ``cd_data[12]``, one hold buffer
+Cells removed                   10: the tie of ``cd_data[12]``, seven gates and
+                                two buffers of the old ID read cones
+Cells moved or resized          none
+Nets routed again               219
+Placed cells                    84,405 (84,364 in 1.0)
+Scan chains                     chains 6 and 14 have 779 flops, chain 11 has
+                                777; the others are as in 1.0
+==============================  ===============================================
+
+Each new flop hangs on the clock net of the nearest flop of its own clock gate
+and sits in the scan chain just ahead of that flop, so the clock tree gained
+seven sinks and no buffer. The traced chain list of the hand-off has the new
+lengths.
+
+Timing before and after, worst slack in ps. Internal timing is sign-off's
+(s04 and s06); port timing is the worst port of each mode and corner in flat
+timing on the hand-off SPEF and SDC (h01 on 1.0, h02 on 1.1):
+
+======  ======  ===============  ===============  ==================  ==================
+mode    corner  setup, s04/s06   hold, s04/s06    port setup, h01/h02 port hold, h01/h02
+======  ======  ===============  ===============  ==================  ==================
+func    SS      +68.8 / +68.8    +15.7 / +21.4    +127.6 / +126.2     +22.8 / +21.4
+func    FF      +348.3 / +347.5  +9.6 / +12.5     +347.8 / +348.6     +15.0 / +15.5
+shift   SS      +285.2 / +285.2  +15.7 / +21.4    +777.1 / +775.8     +22.8 / +21.4
+shift   FF      +699.6 / +699.6  +9.6 / +12.5     +940.6 / +941.5     +15.0 / +15.5
+======  ======  ===============  ===============  ==================  ==================
+
+The ECO repaired hold on sign-off's own parasitics, which lifted the fast
+corner's worst hold from +9.6 to +12.5 ps with one buffer, on
+``lr3_data[37]``; that port's setup fell by 22.7 ps (SS, h02) and stays
++329.0 ps. The ports whose registers share a clock net with a new flop moved
+by up to 25 ps because those nets were routed again (``cd_data[0]`` hold at SS
++192.8 to +218.1 ps). ``cd_data[12]`` is timed for the first time: +306.3 ps
+setup and +230.3 ps hold at SS, +476.8 and +113.7 ps at FF (h02).
+The read-back of the timing model passes again within 10 ps of flat timing
+(h02), and each stand-alone SDC reads cleanly.
 
 Views
 =====
 
 ``make handoff`` writes the views into ``build/handoff`` from the final layout.
-It never rebuilds the layout itself when called with ``-o build/pnr/final.def
--o build/pnr/final.gds -o build/pnr/routed.odb -o build/pnr/final.v``.
+It never rebuilds the layout itself when called with ``-o build/eco/final.def
+-o build/eco/final.gds``.
 
 ==============================  ==================================================
 file                            content
@@ -316,33 +377,36 @@ with 16 chains on ``scan_in[15:0]`` and ``scan_out[15:0]``. Chain 15 holds the
 ``core_clk`` flops. The macros and the four reset synchroniser flops are in no
 chain.
 
-Traced through the final netlist from each ``scan_in`` to its ``scan_out``
-(h01, ``rpl_engine_scan.tsv``):
+Traced through the final netlist of release 1.1 from each ``scan_in`` to its
+``scan_out`` (h02, ``rpl_engine_scan.tsv``):
 
 =========  ==========  =======  ========
 chain      clock       flops    inverted
 =========  ==========  =======  ========
 0          core_clk    776      yes
 1          core_clk    775      yes
-2 to 10    core_clk    776      no
-11         core_clk    776      yes
-12 to 14   core_clk    776      no
+2 to 5     core_clk    776      no
+6          core_clk    779      yes
+7 to 10    core_clk    776      no
+11         core_clk    777      no
+12, 13     core_clk    776      no
+14         core_clk    779      yes
 15         reg_clk     65       yes
 =========  ==========  =======  ========
 
-That is 11,704 flops. The scan flops (SDFHx1 to SDFHx4) have an inverting
+That is 11,711 flops. The scan flops (SDFHx1 to SDFHx4) have an inverting
 output, and some scan connections pass through inverters, most of them added by
 the router's timing repair. A chain delivers its pattern inverted where the
-flops and inverters on it add up to an odd number. Chains 1 and 15 are inverted
-by their odd length, and chains 0 and 11 by the 69 and 13 inverters on their
-scan paths. Which chains are inverted can change from one layout to the next, so
+flops and inverters on it add up to an odd number. The three flops that the
+1.1 ECO put into chains 6 and 14 and the one in chain 11 changed the polarity
+of those three chains against release 1.0 (h01: chains 0, 1, 11 and 15
+inverted). Which chains are inverted can change from one layout to the next, so
 the test program must take the polarity of each chain from the
 ``rpl_engine_scan.tsv`` of the same release.
 
-The lengths and the first and last flop of each chain agree with those that the
-stitcher reported after the clock tree, and a shift simulation of the final
-netlist passed every chain and found the same four chains inverted (own checks
-after s04, on r11). Capture, with ``test_mode`` high and ``scan_en`` low, was
+The lengths agree with those that the ECO reported after stitching the new
+flops, and a shift simulation of the final netlist passed every chain and found
+the same five chains inverted (own checks before s06, on e01). Capture, with ``test_mode`` high and ``scan_en`` low, was
 not timed as a mode of its own. It differs from the functional mode in the reset
 synchronisers, which ``test_mode`` holds released.
 

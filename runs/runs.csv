@@ -26,3 +26,7 @@ r11,pipelined RTL (66008 cells),route (clean checkout),52.6,0,15.0,7180 tracks o
 s04,pipelined RTL (66008 cells),sign-off (make signoff),68.8,0,9.6,none over physical,0,12626,60.1,SIGNOFF PASS and own checks pass from a clean checkout; FF hold 0.4 ps short of the 10 ps aim on lane inputs
 h01,pipelined RTL (66008 cells),hand-off views on r11,53.3,0,15.0,,,,,stand-alone SDCs read cleanly; read-back within 10 ps of flat timing; flat timing on the hand-off SPEF closes at SS and FF
 s05,pipelined RTL (66008 cells),sign-off (release),68.8,0,9.6,none over physical,0,12626,60.1,SIGNOFF PASS with --release on r11: release 1.0
+r12,1.0 RTL (66008 cells),route (release-1.0 rebuild),,,,,0,,,DEF and GDS (date stamps zeroed) equal to release 1.0's digests
+e01,1.1 RTL (66744 cells),ECO on the 1.0 layout,68.8,0,12.5,none (incremental),0,12632,60.1,51 cells added and 10 removed; repair on sign-off's parasitics at a 12 ps hold aim (1 buffer; 15 ps would add 160)
+s06,1.1 RTL (66722 cells),sign-off (record renewed),68.8,0,12.5,none over physical,0,12632,60.1,SIGNOFF PASS on e01; frozen check passes with the ECO's exceptions
+h02,1.1 RTL (66744 cells),hand-off views on e01,53.3,0,15.0,,,,,abstract unchanged; stand-alone SDCs read cleanly; read-back within 10 ps; cd_data[12] timed
