@@ -30,3 +30,5 @@ r12,1.0 RTL (66008 cells),route (release-1.0 rebuild),,,,,0,,,DEF and GDS (date 
 e01,1.1 RTL (66744 cells),ECO on the 1.0 layout,68.8,0,12.5,none (incremental),0,12632,60.1,51 cells added and 10 removed; repair on sign-off's parasitics at a 12 ps hold aim (1 buffer; 15 ps would add 160)
 s06,1.1 RTL (66722 cells),sign-off (record renewed),68.8,0,12.5,none over physical,0,12632,60.1,SIGNOFF PASS on e01; frozen check passes with the ECO's exceptions
 h02,1.1 RTL (66744 cells),hand-off views on e01,53.3,0,15.0,,,,,abstract unchanged; stand-alone SDCs read cleanly; read-back within 10 ps; cd_data[12] timed
+d01,1.1 RTL (66744 cells),DRC draws on e01,,,,,0,,,211 of 696 windows checked with a verdict (30.3%); four fifths not reached; 16 draws reach 59.2%
+s07,1.1 RTL (66722 cells),sign-off (make signoff; failed),,,,,,,,clean checkout of 674fb0e; layout equal to e01; disk full during the timing audit: no verdict
