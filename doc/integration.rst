@@ -10,7 +10,8 @@ ports is specified in the *rpl_engine interface* document, and these notes
 cover what the chip needs to place, connect, time, clock, test and supply it.
 
 Every figure below names the run that it comes from. Release 1.1 is a
-functional ECO of the release 1.0 layout r11 (run e01), signed off in run s06.
+functional ECO of the release 1.0 layout r11 (run e01), signed off in run s06
+and again from a clean checkout in run s08 and with the release bars in s09.
 The section Release 1.1 lists what the ECO changed; the sections after it give
 release 1.0's figures (r11, signed off in s04 and with the release bars in s05)
 wherever 1.1 left them as they were.

@@ -32,3 +32,5 @@ s06,1.1 RTL (66722 cells),sign-off (record renewed),68.8,0,12.5,none over physic
 h02,1.1 RTL (66744 cells),hand-off views on e01,53.3,0,15.0,,,,,abstract unchanged; stand-alone SDCs read cleanly; read-back within 10 ps; cd_data[12] timed
 d01,1.1 RTL (66744 cells),DRC draws on e01,,,,,0,,,211 of 696 windows checked with a verdict (30.3%); four fifths not reached; 16 draws reach 59.2%
 s07,1.1 RTL (66722 cells),sign-off (make signoff; failed),,,,,,,,clean checkout of 674fb0e; layout equal to e01; disk full during the timing audit: no verdict
+s08,1.1 RTL (66722 cells),sign-off (make signoff),68.8,0,12.5,none over physical,0,12632,60.1,SIGNOFF PASS (31) and own checks pass from a clean checkout of 674fb0e; figures equal s06
+s09,1.1 RTL (66722 cells),sign-off (release),68.8,0,12.5,none over physical,0,12632,60.1,SIGNOFF PASS with --release on the layout of s08: release 1.1
