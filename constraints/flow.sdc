@@ -2,6 +2,9 @@
 # here, so that it gets a buffer tree and the shift paths get hold repair.
 # Sign-off holds it and test_mode by case analysis in each of its modes.
 set ::test_pins_free 1
+# The layout is closed at the 1 GHz grade, whose bounds are tighter than the
+# 850 MHz grade's on every path.
+set ::core_grade 1000
 source [file join [file dirname [file normalize [info script]]] func.sdc]
 
 # TEST CONTROLS

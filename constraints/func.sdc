@@ -1,5 +1,18 @@
+# SPEED GRADES
+# core_clk period and port budgets in ps. The budgets are the same shares of the
+# cycle in both grades. The 850 MHz grade applies unless a grade file set
+# ::core_grade before reading this one.
+if {![info exists ::core_grade]} {
+    set ::core_grade 850
+}
+set grade [dict get {
+    850  {period 1176 parser 470 dispatch 530 lanes 590 commit 470}
+    1000 {period 1000 parser 400 dispatch 451 lanes 502 commit 400}
+} $::core_grade]
+set core_period [dict get $grade period]
+
 # CLOCKS
-create_clock -name core_clk -period 1176 [get_ports core_clk]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name reg_clk -period 5000 [get_ports reg_clk]
 set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -33,28 +46,28 @@ set reg_arrival [at_mean_arrival reg_clk]
 
 # PARSER DESCRIPTORS
 set pd_inputs [get_ports {pd_valid pd_data[*]}]
-set_input_delay {*}$core_arrival -max 470 $pd_inputs
+set_input_delay {*}$core_arrival -max [dict get $grade parser] $pd_inputs
 set_input_delay {*}$core_arrival -min 0 $pd_inputs
-set_output_delay {*}$core_arrival -max 470 [get_ports pd_ready]
+set_output_delay {*}$core_arrival -max [dict get $grade parser] [get_ports pd_ready]
 set_output_delay {*}$core_arrival -min 0 [get_ports pd_ready]
 
 # DISPATCH
 set dsp_outputs [get_ports {dsp_valid dsp_data[*]}]
-set_input_delay {*}$core_arrival -max 530 [get_ports dsp_ready]
+set_input_delay {*}$core_arrival -max [dict get $grade dispatch] [get_ports dsp_ready]
 set_input_delay {*}$core_arrival -min 0 [get_ports dsp_ready]
-set_output_delay {*}$core_arrival -max 530 $dsp_outputs
+set_output_delay {*}$core_arrival -max [dict get $grade dispatch] $dsp_outputs
 set_output_delay {*}$core_arrival -min 0 $dsp_outputs
 
 # LANE RESULTS
 set lane_inputs [get_ports {lr*_valid lr*_data[*]}]
-set_input_delay {*}$core_arrival -max 590 $lane_inputs
+set_input_delay {*}$core_arrival -max [dict get $grade lanes] $lane_inputs
 set_input_delay {*}$core_arrival -min 0 $lane_inputs
 
 # COMMIT DESCRIPTORS
 set cd_outputs [get_ports {cd_valid cd_data[*]}]
-set_input_delay {*}$core_arrival -max 470 [get_ports cd_ready]
+set_input_delay {*}$core_arrival -max [dict get $grade commit] [get_ports cd_ready]
 set_input_delay {*}$core_arrival -min 0 [get_ports cd_ready]
-set_output_delay {*}$core_arrival -max 470 $cd_outputs
+set_output_delay {*}$core_arrival -max [dict get $grade commit] $cd_outputs
 set_output_delay {*}$core_arrival -min 0 $cd_outputs
 
 # REGISTER PORT
@@ -70,7 +83,7 @@ set_input_delay {*}$core_arrival 0 [get_ports core_rst_n]
 set_input_delay {*}$reg_arrival 0 [get_ports reg_rst_n]
 # core_rst_n has no fixed phase and is sampled only by its two-flop
 # synchroniser. One core_clk period bounds its latency.
-set_max_delay 1176 -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
 # reg_rst_n has no fixed phase and is sampled only by its two-flop
 # synchroniser. One reg_clk period bounds its latency.
 set_max_delay 5000 -ignore_clock_latency -from [get_ports reg_rst_n]
@@ -97,11 +110,11 @@ if {![info exists ::test_pins_free]} {
 # The register request, and the address, data and write flag that reg_clk
 # registers hold for at least 5 ns before the synchronised request uses them.
 # One core_clk period bounds their delay and skew.
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
 # The acknowledge and busy levels, and the read data that the core holds for at
 # least 5 ns before the synchronised acknowledge loads it. One core_clk period
 # bounds their delay and skew.
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
 # The clocks have no fixed phase, so a hold check between them means nothing.
 # Synchronisers and held data cover both directions.
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]

@@ -1,3 +1,11 @@
+# SPEED GRADES
+# The functional bounds that shift mode keeps are one core_clk period of the
+# grade, 850 MHz unless a grade file set ::core_grade first.
+if {![info exists ::core_grade]} {
+    set ::core_grade 850
+}
+set core_period [dict get {850 1176 1000 1000} $::core_grade]
+
 # CLOCKS
 create_clock -name core_clk -period 10000 [get_ports core_clk]
 create_clock -name reg_clk -period 10000 [get_ports reg_clk]
@@ -49,7 +57,7 @@ set_input_delay {*}$core_arrival 0 [get_ports core_rst_n]
 set_input_delay {*}$reg_arrival 0 [get_ports reg_rst_n]
 # core_rst_n keeps its functional bound. Its synchroniser is held released by
 # test_mode, so nothing uses what the first stage captures.
-set_max_delay 1176 -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
 # reg_rst_n keeps its functional bound. Its synchroniser is held released by
 # test_mode, so nothing uses what the first stage captures.
 set_max_delay 5000 -ignore_clock_latency -from [get_ports reg_rst_n]
@@ -61,9 +69,9 @@ set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]
 # No chain mixes the clocks, and the tester's two clocks are not balanced
 # against each other. The functional crossings keep the bound that they have in
 # functional mode.
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
 # The functional crossings keep the bound that they have in functional mode.
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
 # The clocks are not balanced against each other, so a hold check between them
 # means nothing. No chain crosses between them.
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
