@@ -6,7 +6,7 @@ proc setting {name default} {
 
 set final_def [setting FINAL_DEF build/pnr/final.def]
 set platform [setting PLATFORM_DIR build/platform/asap7_m7]
-set config_file [setting SIGNOFF_CONFIG signoff/rpl_engine.toml]
+set config_file [setting SIGNOFF_CONFIG signoff/block.toml]
 set failures 0
 
 proc verdict {ok item detail} {
@@ -124,7 +124,7 @@ foreach layer_name {M6 M7} {
 }
 
 # M7 FEED POINTS
-# The sign-off configuration's power sources: each on an M7 strap of its net, and the points of
+# The power sources of the sign-off settings: each on an M7 strap of its net, and the points of
 # each net no further apart than the pitch, along and across the straps, edges included.
 set file [open $config_file]
 set text [read $file]
