@@ -1,15 +1,17 @@
 include flow/synth.mk
 include tools/tools.mk
 include tests/formal/formal.mk
+include releases/releases.mk
 
 .PHONY: all platform synth equiv equiv-placed equiv-final bench function early xcheck model ci signoff clean \
-        power-sources own-checks layout-targets gds-layers scan-shift formal layout release-1.0
+        power-sources own-checks layout-targets gds-layers scan-shift formal layout
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := all
 
 all: layout
 
 SIGNOFF_CONFIG := signoff/rpl_engine.toml
+SIGNOFF_BLOCK  := signoff/block.toml
 SIGNOFF_OUT    := $(BUILD)/signoff
 SIGNOFF_CORES  ?= 8
 
@@ -46,59 +48,20 @@ equiv-final: $(LAYOUT_DIR)/final.def
 	$(MAKE) --no-print-directory -o $(LAYOUT_DIR)/final.v equiv-run NETLIST=$(LAYOUT_DIR)/final.v \
 	  EQ_IGNORED_CELLS='TAPCELL*' EQ_LIBS='$(PLACED_EQ_LIBS)'
 
-# RELEASE 1.0
-# The 1.0 layout is rebuilt by the flow of this tree from the 1.0 RTL, in its own build folder.
-# The inner make decides what is out of date; release-1.0 then compares the DEF and the GDS,
-# its date stamps left out, with the digests of the released layout. The 1.1 ECO starts only
-# from a rebuilt layout that passed this comparison.
-RELEASE_10_MAKE = $(MAKE) --no-print-directory BUILD=$(RELEASE_10_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) \
-  RTL_FILES='$(RELEASE_10_RTL)'
-RELEASE_10_CHECK := $(RELEASE_10_BUILD)/layout_digest.log
-
-release-1.0: $(RELEASE_10_CHECK)
-
-$(RELEASE_10_BUILD)/pnr/final.def: FORCE
-	$(RELEASE_10_MAKE) $(RELEASE_10_BUILD)/pnr/final.gds
-
-$(RELEASE_10_BUILD)/pnr/final.gds $(RELEASE_10_BUILD)/synth/$(DESIGN).v: $(RELEASE_10_BUILD)/pnr/final.def
-
-$(RELEASE_10_CHECK): $(RELEASE_10_BUILD)/pnr/final.def releases/1.0/layout.sha256 scripts/release/layout_digest.py
-	/usr/bin/python3 scripts/release/layout_digest.py check releases/1.0/layout.sha256 \
-	  $(RELEASE_10_BUILD)/pnr/final.def $(RELEASE_10_BUILD)/pnr/final.gds > $@.tmp || { cat $@.tmp; rm -f $@.tmp; exit 1; }
-	mv $@.tmp $@
-	cat $@
-
-# RELEASE 1.1 ECO
-# The 1.1 netlist is compared with the 1.0 layout's by simulation; the cones of the registers
-# and outputs that differ are copied down to nets that the layout already has. The run's list
-# is checked against a register by register equivalence run of the two synthesised netlists.
+# LAYOUT
 layout: $(LAYOUT_DIR)/final.gds
 
-ECO_PATCH_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
-                 $(addprefix $(PLATFORM_DIR)/lef/,$(addsuffix .lef,$(MACROS)))
-ECO_PATCH_LIBS = $(SYNTH_LIBS) $(LIB_DIR)/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib
-
-$(ECO_DIR)/patch.json: $(SYNTH_NETLIST) $(RELEASE_10_CHECK) scripts/eco/patch.py scripts/eco/netlist.py scripts/eco/cells.py
+# The last repair of the flow reads the parasitics that the sign-off command extracts from the
+# routed layout, at every corner.
+$(CLOSURE_DIR)/parasitics/SS.spef: $(CLOSURE_DIR)/routed/final.def
+	signoff run $(SIGNOFF_CONFIG) --only parasitics -D layout=$(CLOSURE_DIR)/routed --out $(SIGNOFF_OUT)/closure_parasitics \
+	  -j $(SIGNOFF_CORES) > $(CLOSURE_DIR)/parasitics.log 2>&1 || { tail -n 20 $(CLOSURE_DIR)/parasitics.log; exit 1; }
+	grep -E '^(PASS|FAIL)  parasitics' $(CLOSURE_DIR)/parasitics.log
+	grep -q '^PASS  parasitics' $(CLOSURE_DIR)/parasitics.log
 	mkdir -p $(@D)
-	/usr/bin/python3 scripts/eco/patch.py --start $(RELEASE_10_BUILD)/pnr/final.v --new $(SYNTH_NETLIST) \
-	  --lef $(ECO_PATCH_LEFS) --liberty $(filter-out $(addprefix $(LIB_DIR)/,$(addsuffix .lib,$(MACROS))),$(ECO_PATCH_LIBS)) \
-	  --ignore-cells TAPCELL FILLER DECAP --out $@ > $(ECO_DIR)/patch.log || { cat $(ECO_DIR)/patch.log; exit 1; }
-	cat $(ECO_DIR)/patch.log
-
-$(ECO_DIR)/patch.tcl: $(ECO_DIR)/patch.json
-
-.PHONY: eco-diff
-eco-diff: $(ECO_DIR)/diff.log
-
-# The repair reads the parasitics that the sign-off command extracts from the patched layout.
-$(ECO_DIR)/parasitics/SS.spef: $(ECO_DIR)/patched/final.def
-	signoff run $(SIGNOFF_CONFIG) --only parasitics -D layout=$(ECO_DIR)/patched --out $(SIGNOFF_OUT)/eco_parasitics \
-	  -j $(SIGNOFF_CORES) > $(ECO_DIR)/parasitics.log 2>&1 || { tail -n 20 $(ECO_DIR)/parasitics.log; exit 1; }
-	grep -E '^(PASS|FAIL)  parasitics' $(ECO_DIR)/parasitics.log
-	grep -q '^PASS  parasitics' $(ECO_DIR)/parasitics.log
-	mkdir -p $(@D)
-	cp $(SIGNOFF_OUT)/eco_parasitics/parasitics/FF.spef $(@D)/FF.spef
-	cp $(SIGNOFF_OUT)/eco_parasitics/parasitics/SS.spef $@
+	cp $(SIGNOFF_OUT)/closure_parasitics/parasitics/FF.spef $(@D)/FF.spef
+	cp $(SIGNOFF_OUT)/closure_parasitics/parasitics/SS.spef $@
+	rm -rf $(SIGNOFF_OUT)/closure_parasitics
 
 # FUNCTION
 # The bench and its checks run in the sign-off command, each group in its own
@@ -109,8 +72,9 @@ bench:
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function -j $(SIGNOFF_CORES)
 
+# The layout is closed at the 1 GHz grade, so its constraints are the ones checked early.
 early: $(PNR_DIR)/placed.def
-	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/placed.def --out $(SIGNOFF_OUT)/early -j $(SIGNOFF_CORES)
+	signoff run signoff/rpl_engine_1ghz.toml --early $(PNR_DIR)/placed.def --out $(SIGNOFF_OUT)/early -j $(SIGNOFF_CORES)
 
 # Four-state run: no control output may be unknown once reset has acted.
 xcheck: xcheck-run
@@ -125,18 +89,25 @@ ci:
 	scripts/ci.sh
 
 # SIGN-OFF
-# The command runs on the rebuilt layout, then the project's own checks, each to its end. make
-# fails if any of them failed.
-signoff: layout
+# Each configuration runs on the rebuilt layout, the 850 MHz grade's first, then the project's own
+# checks, each to its end. make fails if any of them failed. The frozen check of both compares
+# pins and outline with the rebuilt 1.0 layout. SIGNOFF_FLAGS passes --release or --record.
+SIGNOFF_CONFIGS := $(SIGNOFF_CONFIG) signoff/rpl_engine_1ghz.toml
+SIGNOFF_FLAGS   ?=
+
+signoff: layout release-1.0
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/rpl_engine -j $(SIGNOFF_CORES) || status=1; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  signoff run $$config $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$$(basename $$config .toml) -j $(SIGNOFF_CORES) || status=1; \
+	done; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status
 
 # POWER SOURCES
-# The grid's M7 feed points go into the sign-off configuration, which is committed with them.
+# The grid's M7 feed points go into the settings that both sign-off configurations share, which
+# are committed with them.
 power-sources: $(PNR_DIR)/floorplan.def
-	/usr/bin/python3 scripts/power_sources.py $(PNR_DIR)/feed_points.tsv $(SIGNOFF_CONFIG)
+	/usr/bin/python3 scripts/power_sources.py $(PNR_DIR)/feed_points.tsv $(SIGNOFF_BLOCK)
 
 # OWN CHECKS
 # Targets of the specification that sign-off does not measure, on the final layout.
@@ -146,7 +117,7 @@ own-checks: layout-targets gds-layers scan-shift
 
 layout-targets: $(LAYOUT_DIR)/final.def
 	mkdir -p $(CHECKS_DIR)
-	FINAL_DEF=$(LAYOUT_DIR)/final.def PLATFORM_DIR=$(PLATFORM_DIR) SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) \
+	FINAL_DEF=$(LAYOUT_DIR)/final.def PLATFORM_DIR=$(PLATFORM_DIR) SIGNOFF_CONFIG=$(SIGNOFF_BLOCK) \
 	  openroad -no_init -exit scripts/check_layout_targets.tcl > $(CHECKS_DIR)/layout_targets.log 2>&1; \
 	  status=$$?; grep -E '^(ok|FAIL|figure)' $(CHECKS_DIR)/layout_targets.log; \
 	  [ $$status -eq 0 ] && grep -q '^Layout targets: PASS' $(CHECKS_DIR)/layout_targets.log \
@@ -168,10 +139,13 @@ scan-shift: $(LAYOUT_DIR)/final.def
 # port, because the budgets count from the mean clock arrival at the registers, which differs
 # between SS and FF.
 HANDOFF_CORNERS := SS FF
-HANDOFF_MODES   := func shift
+# Each mode at each grade: func and shift at 850 MHz, func_1ghz and shift_1ghz at 1 GHz.
+HANDOFF_MODES   := func shift func_1ghz shift_1ghz
+HANDOFF_GRADE_SDCS := constraints/func.sdc constraints/shift.sdc
 HANDOFF_CHECKS  := $(HANDOFF_DIR)/checks
 HANDOFF_THREADS := 2
 HANDOFF_SIGNOFF ?= $(SIGNOFF_OUT)/rpl_engine
+HANDOFF_SIGNOFF_1GHZ ?= $(SIGNOFF_OUT)/rpl_engine_1ghz
 
 HANDOFF_MODE_SDCS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(mode)_$(corner).sdc))
 HANDOFF_FILES = $(addprefix $(HANDOFF_DIR)/$(DESIGN),.gds .v .lef _SS.lib _FF.lib _SS.spef _FF.spef _scan.tsv _feed_points.tsv) \
@@ -205,10 +179,9 @@ $(HANDOFF_DIR)/trim_stack.tcl: flow/platform/trim_stack.tcl
 	mkdir -p $(@D)
 	cp $< $@
 
-# The grid's feed points are written at the 1.0 floorplan, which the final layout keeps.
 $(HANDOFF_DIR)/$(DESIGN)_feed_points.tsv: $(LAYOUT_DIR)/final.def
 	mkdir -p $(@D)
-	cp $(RELEASE_10_BUILD)/pnr/feed_points.tsv $@
+	cp $(PNR_DIR)/feed_points.tsv $@
 
 # Chains traced through the netlist from scan_in to scan_out; a broken chain fails.
 $(HANDOFF_DIR)/$(DESIGN)_scan.tsv: $(HANDOFF_DIR)/$(DESIGN).v scripts/handoff/scan_chains.py
@@ -229,7 +202,7 @@ $(HANDOFF_CHECKS)/lib/%.lib: $(LIB_DIR)/%.lib
 # The session also writes the port slacks against the reference pins and the clock arrivals at
 # the registers into the checks folder.
 define handoff_sdc_rule
-$(HANDOFF_DIR)/$(DESIGN)_$(1)_$(2).sdc: constraints/$(1).sdc $(HANDOFF_DIR)/$(DESIGN)_$(2).spef $(LAYOUT_DIR)/final.def \
+$(HANDOFF_DIR)/$(DESIGN)_$(1)_$(2).sdc: constraints/$(1).sdc $(HANDOFF_GRADE_SDCS) $(HANDOFF_DIR)/$(DESIGN)_$(2).spef $(LAYOUT_DIR)/final.def \
     $(subst _SS_,_$(2)_,$(HANDOFF_SEQ_LIBS)) flow/handoff/resolve_sdc.tcl flow/handoff/port_slacks.tcl
 	mkdir -p $(HANDOFF_CHECKS)
 	HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_CONSTRAINTS=constraints/$(1).sdc HANDOFF_SDC=$$@ \
@@ -276,7 +249,7 @@ handoff-check: $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNER
 # bound is a max delay that ignores clock latency, and the model's arcs carry the tree's delay.
 handoff-readback: handoff-check $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECKS)/ports_model_$(mode)_$(corner).tsv))
 	/usr/bin/python3 scripts/handoff/compare_ports.py --reports $(HANDOFF_CHECKS) --signoff $(HANDOFF_SIGNOFF) \
-	  --tolerance 10 --exempt core_rst_n reg_rst_n --out $(HANDOFF_CHECKS)/readback.rst
+	  --signoff-1ghz $(HANDOFF_SIGNOFF_1GHZ) --modes $(HANDOFF_MODES) --tolerance 10 --exempt core_rst_n reg_rst_n --out $(HANDOFF_CHECKS)/readback.rst
 
 # FLAT TIMING
 # Worst setup and hold slack of the final netlist with the hand-off parasitics and constraints,
@@ -297,7 +270,6 @@ $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(cal
 handoff-timing: $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECKS)/timing_$(mode)_$(corner).tsv))
 
 clean:
-	rm -rf $(SYNTH_DIR) $(BUILD)/equiv $(PNR_DIR) $(PLATFORM_DIR) $(PLATFORM_OK) $(SIGNOFF_OUT) $(ECO_DIR) \
-	  $(BUILD)/eco_diff $(RELEASE_10_BUILD)
+	rm -rf $(SYNTH_DIR) $(BUILD)/equiv $(PNR_DIR) $(PLATFORM_DIR) $(PLATFORM_OK) $(SIGNOFF_OUT) $(BUILD)/release-1.1
 
 FORCE:

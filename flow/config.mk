@@ -84,13 +84,14 @@ export ECO_HOLD_MARGIN        = 15
 export HOLD_DELAY_CELLS       = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 export SRAM_CLOCK_BUFFER      = BUFx6f_ASAP7_75t_L
 
-# FUNCTIONAL ECO
-# The ECO repairs on sign-off's parasitics, so its hold aim needs only a guard for the nets that
-# it routes again above the 10 ps that the fast corner is closed to. Setup is repaired to zero.
-export ECO_REPAIR_HOLD_MARGIN = 12
-export ECO_SETUP_MARGIN       = 0
-export ECO_PORT_BUFFER        = BUFx2_ASAP7_75t_L
-export ECO_SIGNOFF_CORNERS    = SS FF
+# SIGN-OFF PARASITICS REPAIR
+# The last repair reads the parasitics that sign-off extracts from the routed layout. Its hold
+# aim needs only a guard for the nets that it routes again above the 10 ps that the fast corner
+# is closed to. Setup is repaired to a 20 ps aim, which covers the nets routed again and the
+# spread between the flow's timer and sign-off's.
+export CLOSURE_HOLD_MARGIN     = 12
+export CLOSURE_SETUP_MARGIN    = 20
+export CLOSURE_SIGNOFF_CORNERS = SS FF
 
 # DETAILED ROUTE AND FILL
 # The technology LEF has no antenna rules.

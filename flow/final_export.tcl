@@ -1,5 +1,5 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+load_design $::env(FINAL_START_DB) $::env(FINAL_START_SDC)
 
 # SUPPLIES
 # Fill cells and every cell added since the floorplan join the supply nets.

@@ -2,7 +2,7 @@
 DESIGN         := rpl_engine
 BYPASS_ENTRIES ?= 2
 RTL_FILES      ?= rtl/rpl_pkg.sv $(filter-out rtl/rpl_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-FUNC_SDC       ?= constraints/func.sdc
+FUNC_SDC       ?= constraints/func_1ghz.sdc
 CLOCKS         := core_clk reg_clk
 SCAN_ENABLE    := scan_en
 SCAN_OUTPUTS   := scan_out
@@ -12,15 +12,10 @@ SDC_HELPER_DIR := /opt/signoff
 
 BUILD := build
 
-# RELEASES
-# Release 1.1 is a functional ECO of the routed 1.0 layout. The 1.0 layout is rebuilt from the
-# 1.0 RTL, kept in releases/1.0, in a build folder of its own, and 1.1's final files come from
-# the ECO's folder.
-RELEASE_10_BUILD := $(BUILD)/release-1.0
-RELEASE_10_RTL   := releases/1.0/rtl/rpl_pkg.sv $(filter-out releases/1.0/rtl/rpl_pkg.sv,$(sort $(wildcard releases/1.0/rtl/*.sv)))
-ECO_DIR          := $(BUILD)/eco
-LAYOUT_DIR       := $(ECO_DIR)
-LAYOUT_CHAINS    := $(ECO_DIR)/patch_layout.log
+# LAYOUT
+# Release 2.0 is a new layout of the 1.1 function, closed at the 1 GHz grade.
+LAYOUT_DIR    := $(BUILD)/pnr
+LAYOUT_CHAINS := $(LAYOUT_DIR)/cts.log
 
 # PLATFORM
 # The kit's platform is copied at build time with M8, M9 and their vias removed.

@@ -42,9 +42,9 @@ step floorplan make pnr-check
 step equiv     make equiv-placed
 step early     make early
 
-# RELEASE 1.0 AND THE 1.1 NETLIST DIFFERENCE
+# RELEASE 1.0
+# The 1.1 rebuild adds a sign-off extraction of 12 to 17 minutes and is left to make release-1.1.
 step release   make release-1.0
-step eco-diff  make eco-diff
 
 [ -n "$failed_steps" ] && echo "failed:$failed_steps"
 echo "$passed passed, $failed failed"

@@ -90,6 +90,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--reports", required=True, help="folder with the ports_*_MODE_CORNER.tsv files")
     parser.add_argument("--signoff", default="", help="sign-off output folder; left out if missing")
+    parser.add_argument("--signoff-1ghz", default="", help="the same for the 1 GHz grade, whose modes end in _1ghz")
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--corners", nargs="+", default=["SS", "FF"])
     parser.add_argument("--tolerance", type=float, default=10.0, help="ps that a model slack may exceed the flat one")
@@ -109,8 +110,11 @@ def main():
                 if not path.exists():
                     sys.exit(f"compare: {path} is missing")
                 data[source] = read_ports(path)
-            signoff = pathlib.Path(args.signoff) / "timing" / mode / corner / "sta.tsv"
-            data["signoff"] = read_signoff(signoff) if args.signoff and signoff.exists() else {}
+            folder, signoff_mode = args.signoff, mode
+            if mode.endswith("_1ghz"):
+                folder, signoff_mode = args.signoff_1ghz, mode[:-len("_1ghz")]
+            signoff = pathlib.Path(folder) / "timing" / signoff_mode / corner / "sta.tsv"
+            data["signoff"] = read_signoff(signoff) if folder and signoff.exists() else {}
 
             extremes = {"optimistic": (0.0, ""), "pessimistic": (0.0, "")}
             for port, model in data["model"].items():

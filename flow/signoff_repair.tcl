@@ -1,5 +1,5 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design $::env(ECO_REPAIR_DB) $::env(ECO_START_SDC)
+load_design $::env(CLOSURE_START_DB) $::env(CLOSURE_START_SDC)
 set block [ord::get_db_block]
 
 # TIMING VIEWS
@@ -15,9 +15,9 @@ proc timing_summary {label} {
     set paths [find_timing_paths -path_delay max -corner $corner -group_path_count 1 -sort_by_slack]
     set setup [get_property [lindex $paths 0] slack]
     set under [llength [find_timing_paths -path_delay min -corner $corner -group_path_count 100000 \
-      -endpoint_path_count 1 -slack_max $::env(ECO_REPAIR_HOLD_MARGIN)]]
-    puts [format "ECO timing: %-38s %-5s setup %6.1f ps, hold %5.1f ps (%d ends under %s ps), lane inputs %5.1f ps at %s" \
-      $label $corner $setup $hold $under $::env(ECO_REPAIR_HOLD_MARGIN) $lanes $lane_end]
+      -endpoint_path_count 1 -slack_max $::env(CLOSURE_HOLD_MARGIN)]]
+    puts [format "Closure timing: %-38s %-5s setup %6.1f ps, hold %5.1f ps (%d ends under %s ps), lane inputs %5.1f ps at %s" \
+      $label $corner $setup $hold $under $::env(CLOSURE_HOLD_MARGIN) $lanes $lane_end]
   }
 }
 
@@ -30,8 +30,8 @@ proc read_constraints {} {
 }
 
 proc read_signoff_parasitics {} {
-  foreach corner $::env(CORNERS) signoff_corner $::env(ECO_SIGNOFF_CORNERS) {
-    read_spef -corner $corner $::env(ECO_SPEF_DIR)/$signoff_corner.spef
+  foreach corner $::env(CORNERS) signoff_corner $::env(CLOSURE_SIGNOFF_CORNERS) {
+    read_spef -corner $corner $::env(CLOSURE_SPEF_DIR)/$signoff_corner.spef
   }
 }
 
@@ -47,12 +47,14 @@ read_constraints
 timing_summary "sign-off parasitics and budgets"
 foreach corner $::env(CORNERS) {
   report_checks -path_delay min -corner $corner -from [get_ports lr*_data*] -format full_clock_expanded \
-    -fields {slew cap} -digits 1 > $::env(REPORTS_DIR)/7_eco_lane_hold_$corner.rpt
+    -fields {slew cap} -digits 1 > $::env(REPORTS_DIR)/6_closure_lane_hold_$corner.rpt
 }
 
 # REPAIR
-# Setup and hold are repaired on sign-off's parasitics. Only new buffers are placed: every
-# cell of the start layout is locked while the detailed placement legalises them.
+# Setup and hold are repaired on sign-off's parasitics. Only new buffers are placed: fill is
+# taken out and every other cell of the routed layout is locked while the detailed placement
+# legalises them.
+remove_fillers
 set old_insts {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -62,10 +64,10 @@ foreach inst [$block getInsts] {
 set cells_before [llength [$block getInsts]]
 
 global_route -start_incremental
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning -skip_cell_moves \
+repair_timing -setup -setup_margin $::env(CLOSURE_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning -skip_cell_moves \
   -skip_buffer_removal -sequence buffer
 unset_dont_use $::env(HOLD_DELAY_CELLS)
-repair_timing -hold -hold_margin $::env(ECO_REPAIR_HOLD_MARGIN) -hold_missed_only -skip_pin_swap -skip_gate_cloning \
+repair_timing -hold -hold_margin $::env(CLOSURE_HOLD_MARGIN) -hold_missed_only -skip_pin_swap -skip_gate_cloning \
   -skip_cell_moves
 set_dont_use $::env(HOLD_DELAY_CELLS)
 foreach inst $old_insts {
@@ -77,12 +79,12 @@ foreach inst $old_insts {
 }
 check_placement -verbose
 global_route -end_incremental
-puts "ECO repair: [expr {[llength [$block getInsts]] - $cells_before}] cells added"
+puts "Closure repair: [expr {[llength [$block getInsts]] - $cells_before}] cells added"
 
-detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_repair_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+detailed_route -output_drc $::env(REPORTS_DIR)/6_closure_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
   -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
 if {![design_is_routed]} {
-  utl::error FLW 966 "ECO: nets left unrouted after the repair"
+  utl::error FLW 966 "Closure: nets left unrouted after the repair"
 }
 
 # FILL
@@ -94,5 +96,5 @@ extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 read_constraints
 timing_summary "after repair, router extraction"
 
-orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
-file copy -force $::env(RESULTS_DIR)/$::env(ECO_START_SDC) $::env(RESULTS_DIR)/[file rootname $::env(ECO_OUTPUT)].sdc
+orfs_write_db $::env(RESULTS_DIR)/$::env(CLOSURE_OUTPUT)
+file copy -force $::env(RESULTS_DIR)/$::env(CLOSURE_START_SDC) $::env(RESULTS_DIR)/[file rootname $::env(CLOSURE_OUTPUT)].sdc
