@@ -131,15 +131,35 @@ $(PNR_DIR)/routed.odb: $(PNR_DIR)/global_route.odb flow/route_eco.tcl
 	  || $(call pnr_log_tail,$(PNR_DIR)/fill.log)
 	$(call pnr_stage_report,routed)
 
+# SIGN-OFF PARASITICS REPAIR
+# The routed layout is exported for the sign-off command to extract (see the Makefile), and the
+# last repair of setup and hold reads that extraction. It writes its own database, from which the
+# final files are exported.
+CLOSURE_DIR := $(PNR_DIR)/closure
+
+$(CLOSURE_DIR)/routed/final.def: $(PNR_DIR)/routed.odb flow/routed_export.tcl
+	mkdir -p $(CLOSURE_DIR)
+	$(PNR_MAKE) run RUN_SCRIPT=$(abspath flow/routed_export.tcl) EXPORT_DB=5_route.odb EXPORT_SDC=5_route.sdc \
+	  EXPORT_DIR=$(abspath $(CLOSURE_DIR))/routed > $(CLOSURE_DIR)/export.log 2>&1 \
+	  || $(call pnr_log_tail,$(CLOSURE_DIR)/export.log)
+
+$(PNR_RESULTS)/6_0_closure.odb: $(CLOSURE_DIR)/parasitics/SS.spef flow/signoff_repair.tcl
+	$(PNR_MAKE) run RUN_SCRIPT=$(abspath flow/signoff_repair.tcl) CLOSURE_START_DB=5_route.odb \
+	  CLOSURE_START_SDC=5_route.sdc CLOSURE_SPEF_DIR=$(abspath $(CLOSURE_DIR))/parasitics \
+	  CLOSURE_OUTPUT=6_0_closure.odb NUM_CORES=$(PNR_ROUTE_THREADS) > $(CLOSURE_DIR)/repair.log 2>&1 \
+	  || $(call pnr_log_tail,$(CLOSURE_DIR)/repair.log)
+	grep -E '^(Closure timing|Closure repair)|RSZ-00(32|46|98)|Number of violations' $(CLOSURE_DIR)/repair.log | tail -n 16
+	! grep -m 5 -A 2 'violation type' $(PNR_REPORTS)/6_closure_drc.rpt
+
 # FINAL FILES AND GDS
 # The GDS is merged by KLayout from the final DEF in the flow's results folder, where the
 # technology file's LEF paths lead, and then copied beside the other final files.
 final: $(PNR_DIR)/final.def
 gds: $(PNR_DIR)/final.gds
 
-$(PNR_DIR)/final.def: $(PNR_DIR)/routed.odb flow/final_export.tcl
-	$(PNR_MAKE) run RUN_SCRIPT=$(abspath flow/final_export.tcl) > $(PNR_DIR)/final.log 2>&1 \
-	  || $(call pnr_log_tail,$(PNR_DIR)/final.log)
+$(PNR_DIR)/final.def: $(PNR_RESULTS)/6_0_closure.odb flow/final_export.tcl
+	$(PNR_MAKE) run RUN_SCRIPT=$(abspath flow/final_export.tcl) FINAL_START_DB=6_0_closure.odb \
+	  FINAL_START_SDC=6_0_closure.sdc > $(PNR_DIR)/final.log 2>&1 || $(call pnr_log_tail,$(PNR_DIR)/final.log)
 	cp $(PNR_RESULTS)/6_final.odb $(PNR_DIR)/final.odb
 	cp $(PNR_RESULTS)/6_final.v $(PNR_DIR)/final.v
 	cp $(PNR_RESULTS)/6_final.def $@
@@ -164,12 +184,12 @@ $(ROUTED_PICTURE): $(LAYOUT_DIR)/final.def flow/layout_picture.tcl
 
 # HAND-OFF VIEWS
 # Each corner's parasitics and timing model come from a laypnr session of its own, single-threaded,
-# on the final database of the ECO. The logs go beside the views, out of the flow's own folders.
+# on the final database. The logs go beside the views, out of the flow's own folders.
 HANDOFF_DIR  := $(BUILD)/handoff
 HANDOFF_LOGS := $(HANDOFF_DIR)/logs
 HANDOFF_SDC  := $(HANDOFF_LOGS)/views.sdc
 
-HANDOFF_RUN = $(ECO_MAKE) run NUM_CORES=1 LOG_DIR=$(abspath $(HANDOFF_LOGS)) \
+HANDOFF_RUN = $(PNR_MAKE) run NUM_CORES=1 LOG_DIR=$(abspath $(HANDOFF_LOGS)) \
   HANDOFF_DB=$(abspath $(LAYOUT_DIR))/final.odb HANDOFF_DIR=$(abspath $(HANDOFF_DIR))
 
 $(HANDOFF_DIR)/$(DESIGN)_%.lib $(HANDOFF_DIR)/$(DESIGN)_%.spef: $(LAYOUT_DIR)/final.def $(HANDOFF_SDC) flow/handoff/views.tcl

@@ -73,7 +73,6 @@ ORFS_TOOLS = OPENROAD_EXE=$(shell command -v $(LAYPNR))
 SIMULATE = $(POPPY) sim
 
 include tools/pnr.mk
-include tools/eco.mk
 
 # FOUR-STATE CHECK
 xcheck-run:
