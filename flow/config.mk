@@ -64,7 +64,7 @@ export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SCAN_STITCH_TCL        = $(FLOW_DIR)/scan_stitch.tcl
-export POST_GLOBAL_PLACE_TCL  = $(SCAN_STITCH_TCL)
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/global_place_post.tcl
 export FLOW_SDC_FILES         = $(SDC_FILE)
 
 export NUM_CORES ?= 8

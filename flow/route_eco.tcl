@@ -53,5 +53,7 @@ if {![design_is_routed]} {
 
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 hold_summary after
+source [file join [file dirname [info script]] port_check.tcl]
+check_port_buffers "Route ECO"
 
 orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)

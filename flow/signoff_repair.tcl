@@ -29,9 +29,23 @@ proc read_constraints {} {
   set_propagated_clock [all_clocks]
 }
 
+# A net that a parasitics file leaves out would keep the router's extraction here, so each file
+# must hold at least one net for every routed signal net of the layout.
 proc read_signoff_parasitics {} {
+  set routed 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getWire] ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      incr routed
+    }
+  }
   foreach corner $::env(CORNERS) signoff_corner $::env(CLOSURE_SIGNOFF_CORNERS) {
-    read_spef -corner $corner $::env(CLOSURE_SPEF_DIR)/$signoff_corner.spef
+    set spef $::env(CLOSURE_SPEF_DIR)/$signoff_corner.spef
+    set nets [exec grep -c {^\*D_NET} $spef]
+    if {$nets < $routed} {
+      utl::error FLW 968 "Closure: $spef holds $nets nets against $routed routed nets"
+    }
+    read_spef -corner $corner $spef
+    puts "Closure: $signoff_corner parasitics hold $nets nets for $routed routed nets"
   }
 }
 
@@ -95,6 +109,20 @@ global_connect
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 read_constraints
 timing_summary "after repair, router extraction"
+source [file join [file dirname [info script]] port_check.tcl]
+check_port_buffers "Closure"
+
+# VERDICT
+# Sign-off judges the result on its own extraction. On the router's, setup and hold must still
+# meet, so that a repair that went wrong stops here.
+foreach corner $::env(CORNERS) {
+  foreach side {max min} {
+    set worst [get_property [lindex [find_timing_paths -path_delay $side -corner $corner -sort_by_slack] 0] slack]
+    if {$worst < 0} {
+      utl::error FLW 969 "Closure: $corner $side slack $worst ps after the repair"
+    }
+  }
+}
 
 orfs_write_db $::env(RESULTS_DIR)/$::env(CLOSURE_OUTPUT)
 file copy -force $::env(RESULTS_DIR)/$::env(CLOSURE_START_SDC) $::env(RESULTS_DIR)/[file rootname $::env(CLOSURE_OUTPUT)].sdc
