@@ -1,5 +1,3 @@
-design = "design.json"
-
 # The block is large, about 50,000 cells and 22 macros, so every tool gets
 # twice its usual time.
 patience = 2

@@ -1,4 +1,5 @@
 include = ["signoff/rpl_engine.limits.toml", "signoff/block.toml"]
+design = "design.json"
 
 # MODES
 # The requirements' grade, core_clk at 850 MHz.

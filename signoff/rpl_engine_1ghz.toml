@@ -1,5 +1,8 @@
 include = ["signoff/rpl_engine_1ghz.limits.toml", "signoff/block.toml"]
 
+# The bench and the workload run with core_clk at 1.000 ns.
+design = "design_1ghz.json"
+
 # MODES
 # The 1 GHz grade. Both modes read the grade file, which sets the period and budgets and then
 # reads the mode's constraints.
