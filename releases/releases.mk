@@ -9,16 +9,20 @@ RELEASE_TREE_OK   := $(BUILD)/release-1.1/tree.commit
 RELEASE_10_DIR    := $(RELEASE_TREE)/build/release-1.0/pnr
 RELEASE_11_DIR    := $(RELEASE_TREE)/build/eco
 RELEASE_MAKE       = $(MAKE) --no-print-directory -C $(RELEASE_TREE) SIGNOFF_CORES=$(SIGNOFF_CORES)
+RELEASE_REMOTE    ?= $(firstword $(shell git remote 2> /dev/null))
 
 .PHONY: release-1.0 release-1.1 release-tree
 
 release-tree: $(RELEASE_TREE_OK)
 
-# A shallow clone fetches the commit first.
+# A shallow clone fetches the commit from its first remote first. The releases cannot be rebuilt
+# from a copy without the repository's history.
 $(RELEASE_TREE_OK): FORCE
 	mkdir -p $(@D)
 	if ! echo $(RELEASE_11_COMMIT) | cmp -s - $@; then \
-	  git cat-file -e $(RELEASE_11_COMMIT)^{commit} 2> /dev/null || git fetch --quiet origin $(RELEASE_11_COMMIT) || exit 1; \
+	  git cat-file -e $(RELEASE_11_COMMIT)^{commit} 2> /dev/null \
+	    || { [ -n "$(RELEASE_REMOTE)" ] && git fetch --quiet $(RELEASE_REMOTE) $(RELEASE_11_COMMIT); } \
+	    || { echo "release tree: commit $(RELEASE_11_COMMIT) is not in this repository and no remote gave it"; exit 1; }; \
 	  rm -rf $(RELEASE_TREE) && mkdir -p $(RELEASE_TREE) && \
 	  git archive $(RELEASE_11_COMMIT) | tar -x -C $(RELEASE_TREE) && \
 	  echo $(RELEASE_11_COMMIT) > $@; \

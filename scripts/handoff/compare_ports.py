@@ -114,7 +114,9 @@ def main():
             if mode.endswith("_1ghz"):
                 folder, signoff_mode = args.signoff_1ghz, mode[:-len("_1ghz")]
             signoff = pathlib.Path(folder) / "timing" / signoff_mode / corner / "sta.tsv"
-            data["signoff"] = read_signoff(signoff) if folder and signoff.exists() else {}
+            if folder and not signoff.exists():
+                sys.exit(f"compare: {signoff} is missing; run sign-off first or leave its folder out")
+            data["signoff"] = read_signoff(signoff) if folder else {}
 
             extremes = {"optimistic": (0.0, ""), "pessimistic": (0.0, "")}
             for port, model in data["model"].items():
