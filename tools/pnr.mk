@@ -118,7 +118,7 @@ $(PNR_DIR)/global_route.odb: $(PNR_DIR)/cts.odb
 # The hold ECO reads the routed database and writes it back before fill.
 route: $(PNR_DIR)/routed.odb
 
-$(PNR_DIR)/routed.odb: $(PNR_DIR)/global_route.odb flow/route_eco.tcl
+$(PNR_DIR)/routed.odb: $(PNR_DIR)/global_route.odb flow/route_eco.tcl flow/port_check.tcl
 	$(PNR_MAKE) do-5_2_route NUM_CORES=$(PNR_ROUTE_THREADS) > $(PNR_DIR)/route.log 2>&1 \
 	  || $(call pnr_log_tail,$(PNR_DIR)/route.log)
 	grep -E 'Number of violations' $(PNR_DIR)/route.log | tail -n 1
@@ -143,7 +143,8 @@ $(CLOSURE_DIR)/routed/final.def: $(PNR_DIR)/routed.odb flow/routed_export.tcl
 	  EXPORT_DIR=$(abspath $(CLOSURE_DIR))/routed > $(CLOSURE_DIR)/export.log 2>&1 \
 	  || $(call pnr_log_tail,$(CLOSURE_DIR)/export.log)
 
-$(PNR_RESULTS)/6_0_closure.odb: $(CLOSURE_DIR)/parasitics/SS.spef flow/signoff_repair.tcl
+$(PNR_RESULTS)/6_0_closure.odb: $(CLOSURE_DIR)/parasitics/SS.spef flow/signoff_repair.tcl flow/port_check.tcl \
+    flow/config.mk $(PNR_SDC_ALL)
 	$(PNR_MAKE) run RUN_SCRIPT=$(abspath flow/signoff_repair.tcl) CLOSURE_START_DB=5_route.odb \
 	  CLOSURE_START_SDC=5_route.sdc CLOSURE_SPEF_DIR=$(abspath $(CLOSURE_DIR))/parasitics \
 	  CLOSURE_OUTPUT=6_0_closure.odb NUM_CORES=$(PNR_ROUTE_THREADS) > $(CLOSURE_DIR)/repair.log 2>&1 \
