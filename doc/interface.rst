@@ -9,9 +9,9 @@ packets that may be new to the lanes, and releases every packet to the packet
 buffer in the order in which it arrived, with a disposition code. Software sees
 a small register block on its own clock.
 
-All ports except the register port are on ``core_clk`` (850 MHz). The register
-port is on ``reg_clk`` (200 MHz), which is asynchronous to ``core_clk``. Every
-signal is active high unless its name ends in ``_n``. A transfer on a
+All ports except the register port are on ``core_clk`` (850 MHz, or 1 GHz in the
+fast speed grade). The register port is on ``reg_clk`` (200 MHz), which is
+asynchronous to ``core_clk``. Every signal is active high unless its name ends in ``_n``. A transfer on a
 valid/ready port happens at a rising edge of ``core_clk`` at which both valid
 and ready are high.
 
@@ -26,21 +26,21 @@ interface.
 Packet interfaces
 -----------------
 
-============== ===== ====== ========= ===== ===============
-port           width dir    clock     edge  budget (ns)
-============== ===== ====== ========= ===== ===============
-pd_valid       1     in     core_clk  west  0.47
-pd_ready       1     out    core_clk  west  0.47
-pd_data        128   in     core_clk  west  0.47
-dsp_valid      1     out    core_clk  north 0.53
-dsp_ready      1     in     core_clk  north 0.53
-dsp_data       128   out    core_clk  north 0.53
-lrN_valid      1     in     core_clk  north 0.59
-lrN_data       48    in     core_clk  north 0.59
-cd_valid       1     out    core_clk  east  0.47
-cd_ready       1     in     core_clk  east  0.47
-cd_data        128   out    core_clk  east  0.47
-============== ===== ====== ========= ===== ===============
+============== ===== ====== ========= ===== =========== ===========
+port           width dir    clock     edge  budget (ns) at 1 GHz
+============== ===== ====== ========= ===== =========== ===========
+pd_valid       1     in     core_clk  west  0.47        0.400
+pd_ready       1     out    core_clk  west  0.47        0.400
+pd_data        128   in     core_clk  west  0.47        0.400
+dsp_valid      1     out    core_clk  north 0.53        0.451
+dsp_ready      1     in     core_clk  north 0.53        0.451
+dsp_data       128   out    core_clk  north 0.53        0.451
+lrN_valid      1     in     core_clk  north 0.59        0.502
+lrN_data       48    in     core_clk  north 0.59        0.502
+cd_valid       1     out    core_clk  east  0.47        0.400
+cd_ready       1     in     core_clk  east  0.47        0.400
+cd_data        128   out    core_clk  east  0.47        0.400
+============== ===== ====== ========= ===== =========== ===========
 
 N runs from 0 to 7, so there are eight lane result ports, ``lr0_valid`` and
 ``lr0_data`` to ``lr7_valid`` and ``lr7_data``. They have no ready.
@@ -65,9 +65,9 @@ Clocks, resets and test
 ============== ===== ====== ========= ===== ==========================================
 port           width dir    clock     edge  budget
 ============== ===== ====== ========= ===== ==========================================
-core_clk       1     in     clock     south 1.176 ns period, 10 ns in shift
+core_clk       1     in     clock     south 1.176 ns period (1.000 ns), 10 ns in shift
 reg_clk        1     in     clock     south 5.0 ns period, 10 ns in shift
-core_rst_n     1     in     async     south synchronised inside, bounded to 1.176 ns
+core_rst_n     1     in     async     south synchronised inside, bounded to one period
 reg_rst_n      1     in     reg_clk   south 2.0 ns, synchronised inside
 scan_en        1     in     shift     south 0 in func, 1 in shift, 2.0 ns in shift
 test_mode      1     in     shift     south 0 in func, 1 in shift, 2.0 ns in shift

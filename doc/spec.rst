@@ -9,7 +9,8 @@ packets still in flight, the packets that may be new are sent to eight AES-GCM
 lanes, and every packet is released in arrival order once its ICV verdict is
 back. The window is written only when a packet commits.
 
-The block runs at 850 MHz on ASAP7 with the metal stack cut to M7. It is laid
+The block runs at 850 MHz, or at 1 GHz in the fast speed grade, on ASAP7 with
+the metal stack cut to M7. One layout serves both grades. It is laid
 out flat as one level with 22 SRAM macros and 66,008 standard cells at the
 product setting (see Timing budgets), against the requirement's estimate of
 about 50,000. The ports, field layouts, registers and every rule that can be
@@ -130,7 +131,8 @@ writes the ROB descriptor in P4, and the commit writes both window copies in
 Cw. All of these fall in slots of the right kind by construction, so no two
 requests ever meet on a macro port. The price is one descriptor in and one
 commit every two cycles, which is what the throughput target asks for (425
-Mpps against 298 Mpps for minimum frames at 200 Gb/s).
+Mpps at 850 MHz and 500 Mpps at 1 GHz, against 298 Mpps for minimum frames at
+200 Gb/s).
 
 The phase flop is cleared by the core reset, so the slots have a fixed relation
 to the end of reset.
@@ -652,8 +654,8 @@ later of that edge and the edge that samples ``reg_req`` low.
 Every crossing carries either a level through a two-flop synchroniser or data
 that is held for at least one period of the receiving clock before the
 synchronised level that qualifies it changes. The data paths are bounded with
-``set_max_delay -ignore_clock_latency`` of 1.176 ns, one ``core_clk`` period,
-in both directions, and their hold checks are removed. The handshake allows at
+``set_max_delay -ignore_clock_latency`` of one ``core_clk`` period (1.176 ns,
+or 1.000 ns in the 1 GHz grade), in both directions, and their hold checks are removed. The handshake allows at
 least 5 ns for them to settle.
 
 The access bounds are derived in the interface document (section Register
@@ -666,13 +668,20 @@ Clocks, resets and modes
 Clocks
 ------
 
-=========== =========== ================================ =========================
-clock       period      source                           modes
-=========== =========== ================================ =========================
-core_clk    1.176 ns    port ``core_clk``                func
-reg_clk     5.0 ns      port ``reg_clk``, asynchronous   func
-shift       10 ns       both clock ports                 shift
-=========== =========== ================================ =========================
+=========== ===================== ================================ =========================
+clock       period                source                           modes
+=========== ===================== ================================ =========================
+core_clk    1.176 ns (1.000 ns)   port ``core_clk``                func
+reg_clk     5.0 ns                port ``reg_clk``, asynchronous   func
+shift       10 ns                 both clock ports                 shift
+=========== ===================== ================================ =========================
+
+The figure in parentheses is the 1 GHz grade's. Its port budgets are the same
+shares of the cycle as at 850 MHz: 400 ps for ``pd_*`` and ``cd_*``, 451 ps for
+``dsp_*`` and 502 ps for the lane inputs, against 470, 530 and 590 ps. One set
+of constraints holds both grades (``func_1ghz.sdc`` and ``shift_1ghz.sdc`` select
+the fast one), and the layout is closed at 1 GHz, whose every bound is the
+tighter. The closure is described in the *Closure of the 1 GHz grade* note.
 
 The uncertainty is 35 ps for setup and 8 ps for hold on every clock in every
 mode. OCV is 5% on cells and nets, and 10% on the macros, which have a typical
@@ -907,7 +916,9 @@ these.
 Timing budgets
 --------------
 
-Figures for SS at 0.63 V and 100 C, with LVT scan flops (SDFHx1) and 5% OCV.
+Figures for SS at 0.63 V and 100 C, with LVT scan flops (SDFHx1) and 5% OCV, at
+850 MHz as planned. At 1 GHz every stage has 176 ps less; the *Closure of the 1
+GHz grade* note gives the measured paths.
 
 ================================= ============================================================
 item                              figure
