@@ -110,10 +110,11 @@ power-sources: $(PNR_DIR)/floorplan.def
 	/usr/bin/python3 scripts/power_sources.py $(PNR_DIR)/feed_points.tsv $(SIGNOFF_BLOCK)
 
 # OWN CHECKS
-# Targets of the specification that sign-off does not measure, on the final layout.
+# Targets of the specification that sign-off does not measure, on the final layout, and the
+# equivalence of its netlist with the RTL.
 CHECKS_DIR := $(BUILD)/checks
 
-own-checks: layout-targets gds-layers scan-shift
+own-checks: layout-targets gds-layers scan-shift equiv-final
 
 layout-targets: $(LAYOUT_DIR)/final.def
 	mkdir -p $(CHECKS_DIR)

@@ -1,16 +1,17 @@
 # PORT BUFFERS
-# Sign-off wants a buffer between every port and the logic behind it. Buffers, inverters,
-# delay cells, ties, flops and clock gates may sit on a port net; any other cell fails the stage.
+# Sign-off wants a buffer between every signal port and the logic behind it. A port net may
+# reach buffers, inverters and delay cells only, or be driven by a tie cell; the clock ports
+# are left to the tree. Any other cell fails the stage.
 proc check_port_buffers {stage} {
   set bare {}
   foreach port [[ord::get_db_block] getBTerms] {
     set net [$port getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$port getName] in {core_clk reg_clk}} {
       continue
     }
     foreach iterm [$net getITerms] {
       set master [[[$iterm getInst] getMaster] getName]
-      if {![regexp {^(BUF|INV|HB[0-9]|TIE|DFF|SDF|ICG)} $master] && ![[[$iterm getInst] getMaster] isBlock]} {
+      if {![regexp {^(BUF|INV|HB[0-9])} $master] && !([regexp {^TIE} $master] && [$iterm isOutputSignal])} {
         lappend bare "[$port getName] ($master)"
         break
       }
