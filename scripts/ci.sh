@@ -27,6 +27,8 @@ step() {
 }
 
 # FUNCTION
+# The 1 GHz grade's design description may differ from the 850 MHz one in the core_clk period alone.
+step grades    /usr/bin/python3 scripts/check_design_grades.py design.json design_1ghz.json
 step platform  make platform
 step function  make function
 step xcheck    make xcheck
