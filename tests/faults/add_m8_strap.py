@@ -5,7 +5,7 @@ import sys
 
 import klayout.db as db
 
-path = sys.argv[1] if len(sys.argv) > 1 else "build/eco/final.gds"
+path = sys.argv[1] if len(sys.argv) > 1 else "build/pnr/final.gds"
 layout = db.Layout()
 layout.read(path)
 top = layout.top_cell()

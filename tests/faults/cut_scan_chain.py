@@ -5,7 +5,7 @@ import os
 import re
 import sys
 
-path = sys.argv[1] if len(sys.argv) > 1 else "build/eco/final.v"
+path = sys.argv[1] if len(sys.argv) > 1 else "build/pnr/final.v"
 text = open(path).read()
 
 held = set(re.findall(r"^\s*\w+ hold\d+ \(\.A\([^)]*\),\s*\.Y\(([^)]*)\)\);", text, re.M))

@@ -4,7 +4,7 @@ import os
 import re
 import sys
 
-path = sys.argv[1] if len(sys.argv) > 1 else "build/eco/final.def"
+path = sys.argv[1] if len(sys.argv) > 1 else "build/pnr/final.def"
 strap = re.compile(r"^(\s*(?:\+ ROUTED|NEW) M7 )(\d+)( \+ SHAPE STRIPE )")
 widened = 0
 inside = False
