@@ -84,6 +84,22 @@ scheme = "static"
 from = ["scan_en", "test_mode"]
 reason = "Both pins are held low in functional operation and high in shift, and change only between modes with the clocks stopped."
 
+# EXTRA BENCH
+# A directed test of the reorder buffer's retirement: 288 packets in blocks of 32 that cross
+# every entry twice, each block only after the last one was released. It kills the mutant of
+# entry 55's retirement compare that the main bench's random traffic meets at 850 MHz only.
+[[extra_bench]]
+top = "rpl_rob_retire_tb"
+files = [
+  "model/rpl_model_pkg.sv",
+  "tb/rpl_bench_if.sv",
+  "tb/rpl_backdoor_pkg.sv",
+  "tb/rpl_bench_pkg.sv",
+  "tests/bench/rpl_rob_retire_tb.sv",
+]
+inc = ["tb"]
+plusargs = ["+laps=2"]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
