@@ -365,3 +365,246 @@ occupant of the ROB entry (the done flag guards it), LATE_REPLAY (bit 1), the
 init's pseudo-commit bit (never reaches the port), the carry at B = 1 to 4
 (random runs of about 40,000 packets and 150 inits at each B agreed with
 ``dsp_*``), and the field layout and ID in simulation.
+
+Release 2.0 review, first reading
+=================================
+
+The plan of the 1 GHz grade (the *Closure of the 1 GHz grade* note), the
+measurement m01 and the first 2.0 layout (r13, with the 1 GHz sign-off run s10
+still going) were read by one reader who had not worked on them, from the
+requirements, the release request, the constraints, the sign-off settings, the
+flow changes and the run logs, with two small timing sessions of the reader's
+own. Note that the reading came after r13 had been routed: r13 was the first
+trial of the plan's first step and no routed layout before it was kept. Every
+layout after it, from r15 on, carries the fixes below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - G1
+     - s10 fails ``port_buffers``: ``dsp_data[80]`` to ``[84]`` are driven
+       by OAI22 gates. The repair after the tree folded their output buffers
+       (an inverter pair since placement) into the logic, because at 1 GHz
+       the dispatch outputs are close to their budget.
+     - serious
+     - The net between each output and its buffer is kept from global
+       placement on (``flow/global_place_post.tcl``). Keeping the input nets
+       too left ``lr7_data[29]`` on its flop 27.5 ps short of hold at SS
+       (r14, stopped at global route), so inputs stay free. A check after
+       the route ECO and after the last repair fails the stage when a port
+       reaches logic (``flow/port_check.tcl``); on r13 it names the same
+       five ports.
+     - r15 (0 ports), sign-off ``electrical`` in s12 and s13
+   * - G2
+     - The 1 GHz configuration ran the bench and the workload with
+       ``core_clk`` at 1.176 ns, because both configurations read
+       ``design.json``. Power and IR at 1 GHz would use 850 MHz activity,
+       and no run had ``core_clk`` at five times ``reg_clk``.
+     - serious
+     - ``design_1ghz.json`` gives ``core_clk`` 1.000 ns, and the 1 GHz
+       configuration reads it. The locked bench is unchanged and takes the
+       period from its command line.
+     - s12 (bench, workload, power and IR at 1.000 ns)
+   * - G3
+     - The interface, specification, integration notes and README gave
+       850 MHz as the only grade. The interface is the chip's contract and
+       showed 470 ps for a port that the fast bin budgets at 400 ps.
+     - serious
+     - Both grades in the interface (port budgets at each, the reset
+       bound of one period), the specification (clock table, crossing bound,
+       throughput), the integration notes and the README.
+     - none, text only
+   * - G4
+     - The last repair stage could pass without doing its job: nothing
+       checked that sign-off's parasitics covered every net (a net left out
+       keeps the router's values), the stage had no verdict, and its rule
+       did not depend on the aims or the constraints.
+     - minor
+     - Each parasitics file must hold a net for every routed signal net
+       (87,130 on r13, equal to the routed count), the stage fails on
+       negative slack after the repair and on a port without a buffer, and
+       it depends on ``flow/config.mk`` and the constraints.
+     - r15 closure log
+   * - G5
+     - The plan and m01 were not committed, the plan had gaps, and its
+       second step claimed more than it does.
+     - minor
+     - m01 with its scripts is committed. The plan says that the last
+       repair adds cells only where sign-off's parasitics show less than
+       its aims, and that it is judged after routing.
+     - none, text only
+   * - G6
+     - The release rebuild fetched from a remote named ``origin`` and could
+       not run in a copy without history; ``make signoff`` needs it for the
+       frozen start.
+     - minor
+     - The fetch takes the first remote (``RELEASE_REMOTE``) and fails with
+       the commit named when none gives it. A shallow clone with its remote
+       renamed fetched and exported the tree; a repository without the
+       commit fails with the message. The README says that the releases and
+       the frozen check need the repository's history.
+     - tried by hand, r16
+   * - G7
+     - The hand-off read-back skipped the comparison with sign-off without a
+       word when a sign-off folder was missing, now for two grades.
+     - minor
+     - A named sign-off folder without its timing facts fails the read-back.
+     - h03
+   * - G8
+     - Minimum pulse width appears in no report file at 1 GHz; sign-off's
+       report files of it are empty.
+     - note
+     - By the SS libraries the flops and clock gates need 40 to 81 ps at the
+       routed clock slew of at most 55 ps, against 500 ps of each phase. The
+       sign-off slack check does judge it as an item of its own: +434.9 ps at
+       SS at 1 GHz (s12), +522.9 ps at 850 MHz (s13).
+     - s12, s13 (``slack``)
+   * - G9
+     - SRAM timing at 1 GHz rests on the macros' typical view.
+     - note
+     - The worst SRAM read at SS has +122.8 ps, so it passes with a clock to
+       output up to 0.363 ns, 1.66 times the typical 0.218 ns. Stated in the
+       integration notes.
+     - reader's session on s10's parasitics
+   * - G10
+     - The record of the 850 MHz configuration holds 1.1's figures and the
+       1 GHz configuration has none.
+     - note
+     - Both configurations recorded on the 2.0 layout.
+     - s12, s13
+
+The reader also worked these through, and each came out correct: the
+rounding of the 1 GHz budgets (399.7, 450.7 and 501.7 ps up to 400, 451 and
+502), every 1 GHz bound at least as tight as the 850 MHz one, hold at FF on
+r13 against both grades (+12.3 ps at the same lane input), setup at SS at 1
+GHz (+83.0 ps, as sign-off), the crossing bound at 1 GHz (+165.6 ps), the reset
+and shift bounds, the frozen comparison (outline and all 903 pin shapes equal
+to the rebuilt 1.0 layout), both release rebuilds against their digests,
+throughput (2.0 cycles per commit, 500 Mpps), IR at 1 GHz by scaling 1.1
+(about 1.9%), the clock gate enables (+94.6 ps) and the arithmetic of m01. Not
+checked in this reading: setup at 850 MHz, the hand-off views of 2.0, DRC,
+and the resolution time of the synchronisers at 1 GHz (about 900 ps of the
+1,000 ps cycle against about 1,076 ps at 850 MHz, with no time constant for the
+cells at hand).
+
+Release 2.0 review, second reading
+==================================
+
+The same reader read the result before the release: the fixes of the first
+reading, the release layout r15 as built from a clean checkout, the drafts of
+the documents and run records, and the sign-off runs as far as they had gone
+(s11 and s12), with three small timing sessions of the reader's own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - H1
+     - The port check let flops, clock gates, ties and macros sit on a port
+       net, which sign-off does not accept. r14's own case, ``lr7_data[29]``
+       straight on its flop, passed it. In r15, 56 input ports have lost the
+       buffer that placement gave them and are buffered only by hold cells
+       added later, so an input that loses its buffer and needs no padding
+       would reach its flop unseen.
+     - serious
+     - The check allows buffers, inverters and delay cells on a port net, and
+       a tie cell only as the driver of an output. It passes on r15 and fails
+       on r13 (five outputs) and on r15 with ``lr7_data[29]`` joined to its
+       flop. The layout is not changed: the input buffers are still free to
+       go, and the check stops any layout in which one goes without a
+       replacement. Listed in the README.
+     - r15, s12 and s13 (``electrical``)
+   * - H2
+     - The record of r15 said that the final netlist was proved equal to the
+       RTL in the clean checkout. ``make own-checks`` had no such step, and
+       it was run on r13 only.
+     - serious
+     - ``make own-checks`` runs ``equiv-final``; the record was corrected.
+     - s14
+   * - H3
+     - ``make signoff`` from the clean checkout failed: the command refuses
+       ``--record`` with ``--release``, and the drafts spoke of runs that did
+       not exist.
+     - serious
+     - The record is written in runs of its own (s12, s13), and the release
+       bars run in ``make signoff SIGNOFF_FLAGS=--release`` from a clean
+       checkout of the final commit (s14, s15). s11 records the failure.
+     - s11 to s15
+   * - H4
+     - The parasitics coverage check of the last repair counts nets and does
+       not match names, so a file with one net renamed passes. Its errors had
+       not been seen to fail, and its verdict is at 0 ps, not at the aims.
+     - minor
+     - The count check was seen to fail on a truncated file (5,356 nets
+       against 87,125). Matching names is not done, which the README lists.
+       The verdict stays at 0 ps because the aims are repair targets and
+       sign-off judges the slack.
+     - check run by hand on r15
+   * - H5
+     - Several places still gave the 850 MHz grade only: the specification's
+       mode table and IR budget, the interface's access times in ns, the
+       integration notes' power and IR.
+     - minor
+     - Each names the 1 GHz figure beside the 850 MHz one, or says which
+       grade it gives.
+     - none, text only
+   * - H6
+     - The drafts cited a hand-off run that did not exist yet, credited the
+       frozen check with grid and feed points that it does not compare, and
+       credited s11 with checks of a make that failed.
+     - minor
+     - The hand-off of 2.0 is run (h03). The feed points are compared by
+       ``make power-sources`` (no change to the committed list) and the own
+       check, not by the frozen check. The records were corrected.
+     - h03
+   * - H7
+     - At 1 GHz ``reg_clk`` is exactly five ``core_clk`` periods, so every
+       1 GHz bench run meets the crossings at one phase only.
+     - note
+     - The 850 MHz runs sweep the phase by 296 ps a ``reg_clk`` cycle and
+       cover the crossings. Stated in the verification weaknesses of the
+       README.
+     - s13 (bench at 850 MHz)
+   * - H8
+     - The grade is chosen by Tcl globals that stay set, so a session that
+       read the 1 GHz file and then ``func.sdc`` would stay at 1 GHz.
+     - note
+     - None: every reader takes one grade per session. Changing the
+       constraints now would rebuild the layout for no change in timing.
+     - none
+   * - H9
+     - ``design_1ghz.json`` repeats ``design.json``; a difference beyond the
+       period would go unseen, and CI runs the bench at 850 MHz only.
+     - note
+     - A CI step fails when the two differ in anything but the core_clk
+       period and target (seen to fail with a bench run dropped). The 1 GHz
+       bench runs in the 1 GHz sign-off.
+     - CI step ``grades``
+   * - H10
+     - The README picture was 1.1's layout, and the seeded DRC draw had no
+       verdict.
+     - note
+     - The picture is drawn from the 2.0 layout, and the seeded draw runs on
+       its own (d02).
+     - d02
+
+The reader confirmed G1 for the outputs (all 308 output nets kept, every
+switching output on a buffer or inverter, the 28 reserved outputs on ties),
+G2 (the 1 GHz bench and coverage print a period of 1.000 ns, the 850 MHz runs
+1.176 ns), the dependencies of G4, G5, G6 (the start path of the frozen check
+still assumes ``build/``, noted in the README), G7 (it cannot tell a stale
+folder from the right one) and G8, and most figures of the drafts against the
+logs. Not checked in this reading: the sign-off verdicts, slew and capacitance
+on the kept output nets, the hand-off views, and the resolution time of the
+synchronisers at 1 GHz.

@@ -306,7 +306,8 @@ while the port is idle (edge 0) to the first edge after which ``reg_ack`` is
 high. The engine captures address, data and write flag at edge 0 and passes the
 request into ``core_clk`` at edge 1.
 
-For an ordinary access the core needs at most five ``core_clk`` cycles, 5.9 ns:
+For an ordinary access the core needs at most five ``core_clk`` cycles, 5.9 ns
+(5.0 ns in the 1 GHz grade):
 three to pass the request through two synchroniser flops with one edge lost to
 metastability, one to decode and perform the access and one to raise its
 acknowledge. The acknowledge therefore changes between edges 2 and 3. It is
@@ -319,8 +320,8 @@ request has been decoded it waits at most four cycles for its C0 (up to two to
 the next read slot and one commit slot of two cycles that was already given to
 a packet), spends 2B + 2 cycles from C0 to the end of its write slot Cw, and
 then raises the acknowledge. That is at most 2B + 11 ``core_clk`` cycles in the
-core, 17.6 ns for B of 2 and 22.3 ns for B of 4, which ends before edge 6 in
-every case. Counting as above, ``reg_ack`` is then high by edge 9.
+core, 17.6 ns for B of 2 and 22.3 ns for B of 4 (15.0 and 19.0 ns at 1 GHz),
+which ends before edge 6 in every case. Counting as above, ``reg_ack`` is then high by edge 9.
 
 ==================================================== ===========================
 access                                               reg_ack high after at most
@@ -339,7 +340,8 @@ then performs the access once more before the port returns to idle.
 
 An SA init waits while the reset sweep runs. The sweep takes 256 write slots
 (512 ``core_clk`` cycles) and ends at most 516 ``core_clk`` cycles (607 ns, or
-122 ``reg_clk`` cycles) after the core reset ends, which gives the third row.
+122 ``reg_clk`` cycles, and 516 ns at 1 GHz) after the core reset ends, which
+gives the third row.
 Ordinary registers are served during the sweep, so software can poll
 SWEEP_DONE. The bounds after a reset are under Resets.
 

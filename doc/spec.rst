@@ -731,7 +731,7 @@ Modes
 ======= ========= =========== ==================================================
 mode    scan_en   test_mode   clocks
 ======= ========= =========== ==================================================
-func    0         0           core_clk 1.176 ns, reg_clk 5.0 ns
+func    0         0           core_clk 1.176 ns (1.000 ns), reg_clk 5.0 ns
 shift   1         1           10 ns on both clock ports
 ======= ========= =========== ==================================================
 
@@ -885,7 +885,10 @@ M5 at 5.4 um and M6 at 10.8 um and the typical 0.7 V supply (21 mV). The
 current is estimated from 57 mW in the macros (16 x 3 + 4 x 1.5 + 2 x 1.5 mW,
 every macro accessed each cycle) and about 30 mW in the cells (estimate), 87 mW
 or about 125 mA per rail. The macro rows have the densest load, 3 mW over
-1,404 um2, or 3.1 uA/um2, and we use that density for the whole core.
+1,404 um2, or 3.1 uA/um2, and we use that density for the whole core. In the
+1 GHz grade the macros draw 67.1 mW (16 x 3.53 + 6 x 1.77 mW) and the cells
+scale with the clock, so every drop below grows by about a sixth; the figures
+measured on the 2.0 layout are in the README.
 Resistances are the platform's per-layer figures (0.40 ohm per square on M6 and
 M7, 0.46 on M5).
 

@@ -446,3 +446,37 @@ Known weaknesses
 * The model knows only the word on ``dsp_*`` as waiting. A lane fault on a
   word queued behind it, or a single result with a right echo for a queued
   word, is not modelled and would be reported as a mismatch.
+
+Release 2.0
+-----------
+
+The bench, the model and the RTL are those of 1.1, and the bench files are
+locked. The 1 GHz configuration runs every bench run, the workload and the
+mutants with ``core_clk`` at 1.000 ns (``design_1ghz.json``), so ``reg_clk`` is
+exactly five core periods there and every crossing is met at one phase. The
+850 MHz runs sweep the phase by 296 ps a register cycle.
+
+At 1 GHz the default draw caught 28 of 30 mutants and 19 of 20 of the control
+logic (s12). Mutants 7 and 108 survive as in 1.1. Mutant 22, entry 55's
+retirement compare with ``free[1]`` held at 0, survived too, though the
+850 MHz bench catches it with ``test=registers``. With the mutant the entry
+keeps its pending mark after its release until it is allocated again, so a
+copy of a packet whose ICV failed is released as DUPLICATE when it comes back
+within 127 allocations. The register test meets that only by chance, and at
+the 5:1 clock ratio its traffic takes another course.
+
+The extra bench ``tests/bench/rpl_rob_retire_tb.sv`` (top ``rpl_rob_retire_tb``)
+tests retirement on purpose. It sends 288 packets in blocks of 32 on SAs 0 to
+31, the first eight blocks forged and the last genuine, each block only after
+every packet of the one before was released, so each of the 128 entries holds
+two forged packets in turn and each copy must pass the pre-check again. It
+checks every dispatch word and release, that each entry held exactly two
+forged packets, and the drop and replay counters at the end. It passed on the
+RTL and failed with nine errors on mutant 22, built both by hand and from the
+sign-off command's own mutated netlist, at 1.176 and 1.000 ns (runs by
+hand). The sign-off command counts an extra bench for coverage and mutants but
+not at a release, and ``--only bench`` does not run it. Under the command, in
+a run of the coverage and mutant checks of the 1 GHz configuration on the
+same draw (v01), mutant 22 was caught by ``rpl_rob_retire_tb.laps=2``, which
+makes 29 of 30; the release bars count the main bench alone (28 of 30). The
+extra bench does not kill mutants 7 and 108.
