@@ -34,3 +34,14 @@ d01,1.1 RTL (66744 cells),DRC draws on e01,,,,,0,,,211 of 696 windows checked wi
 s07,1.1 RTL (66722 cells),sign-off (make signoff; failed),,,,,,,,clean checkout of 674fb0e; layout equal to e01; disk full during the timing audit: no verdict
 s08,1.1 RTL (66722 cells),sign-off (make signoff),68.8,0,12.5,none over physical,0,12632,60.1,SIGNOFF PASS (31) and own checks pass from a clean checkout of 674fb0e; figures equal s06
 s09,1.1 RTL (66722 cells),sign-off (release),68.8,0,12.5,none over physical,0,12632,60.1,SIGNOFF PASS with --release on the layout of s08: release 1.1
+m01,1.1 RTL (66722 cells),1.1 layout timed at 1 GHz,-107.2,-736.4,21.4,,,,,30 of 26619 endpoints fail; cell delay 850 to 980 ps on the 20 worst; synthesis for the lane decode and the commit loop C3 decision
+r13,1.1 RTL at 1 GHz (67486 cells),route,77.9,0,12.2,1795 edges over adjusted capacity; none over physical,0,12669.6,59.8,synthesis and repair at 1 GHz close setup with +77.9 ps on sign-off parasitics; five dsp_data outputs lost their buffers
+r14,1.1 RTL at 1 GHz (67486 cells),global route (stopped),88.0,0,-27.5,,not routed,12615.4,59.7,keeping every port net blocks hold padding at lane inputs; only output nets kept from r15
+r15,1.1 RTL at 1 GHz (67486 cells),route,82.0,0,13.5,1632 edges over adjusted capacity; none over physical,0,12668.9,59.8,output nets kept and a port check; every port buffered; last repair adds no cell
+r16,1.0 and 1.1 RTL,release rebuilds from the 1.1 release tree,,,,,0,,,DEF and GDS of 1.0 and 1.1 equal to their digests
+s10,1.1 RTL at 1 GHz (67486 cells),sign-off 1 GHz (stopped),,,,,,,,port_buffers on r13 and the workload at 1.176 ns; the 1 GHz configuration reads design_1ghz.json
+s11,1.1 RTL at 1 GHz (67486 cells),sign-off (make signoff; failed),,,,,,,,--record with --release refused; the 850 MHz record run beside s12 killed for memory; own checks passed
+s12,1.1 RTL at 1 GHz (67486 cells),sign-off 1 GHz (record),87.2,0,13.5,none over physical,0,12670.9,60.2,record renewed; all checks pass but faults (builds read build/eco); mutant 22 survives at 1 GHz
+s13,1.1 RTL at 1 GHz (67486 cells),sign-off 850 MHz (record),180.4,0,13.5,none over physical,0,12670.9,60.2,record renewed; all checks pass but faults (builds read build/eco)
+d02,1.1 RTL at 1 GHz (67486 cells),DRC draws on r15,,,,,0,,,default draw and seed 5 clean; 213 of 696 windows (30.6%) with a verdict
+v01,1.1 RTL at 1 GHz (67486 cells),coverage and mutants at 1 GHz,,,,,,,,extra bench rpl_rob_retire_tb kills mutant 22; 29 of 30 and 19 of 20
