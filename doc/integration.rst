@@ -4,20 +4,104 @@ rpl_engine integration notes
 
 ``rpl_engine`` is the inbound IPsec ESP anti-replay and commit engine of one
 200 Gb/s port. It is a hard block on ASAP7 with the metal stack cut to M7, laid
-out flat with 22 SRAM macros and 84,364 placed cells (s04), 286.038 um wide and
-230.040 um tall. The chip carries four of them. What the block does at its
+out flat with 22 SRAM macros and 84,061 placed cells (release 2.0),
+286.038 um wide and 230.040 um tall. The chip carries four of them. What the block does at its
 ports is specified in the *rpl_engine interface* document, and these notes
 cover what the chip needs to place, connect, time, clock, test and supply it.
 
-Every figure below names the run that it comes from. Release 1.1 is a
-functional ECO of the release 1.0 layout r11 (run e01), signed off in run s06
-and again from a clean checkout in run s08 and with the release bars in s09.
-The section Release 1.1 lists what the ECO changed; the sections after it give
-release 1.0's figures (r11, signed off in s04 and with the release bars in s05)
-wherever 1.1 left them as they were.
-Figures marked h01 were measured on r11 by the hand-off targets (``make
-handoff``, ``handoff-check``, ``handoff-readback`` and ``handoff-timing``) with
-the router's extraction.
+Every figure below names the run that it comes from. Release 2.0 is a new
+layout of the 1.1 function (r15), closed at the 1 GHz speed grade, recorded
+at both grades (s13 at 850 MHz, s12 at 1 GHz) and signed off with the release
+bars from a clean checkout (s14 at 850 MHz, s15 at 1 GHz). The section
+Release 2.0 gives its figures. The sections after the Release 1.1 section
+describe the views, modes, extraction and constraints, which 2.0 keeps; their
+figures are release 1.0's (r11, s04, h01) or 1.1's (e01, s06, h02), as each
+table names.
+
+Release 2.0
+===========
+
+The chip uses one layout at two grades. Each grade has its own constraints,
+four SDC files of the hand-off each, and the same abstract, netlist, timing
+models and parasitics.
+
+=====================  ====================  ====================
+Item                   850 MHz               1 GHz
+=====================  ====================  ====================
+``core_clk`` period    1.176 ns              1.000 ns
+``pd_*``, ``cd_*``     470 ps                400 ps
+``dsp_*``              530 ps                451 ps
+``lr*`` inputs         590 ps                502 ps
+``reg_*``              2.0 ns on reg_clk     2.0 ns on reg_clk
+Shift mode             10 ns, 2.0 ns ports   10 ns, 2.0 ns ports
+Throughput             425 Mpps              500 Mpps
+Macro power            3.0 / 1.5 mW          3.53 / 1.77 mW
+=====================  ====================  ====================
+
+What stays as in 1.0 and 1.1: ports, pin shapes, pin order and outline,
+which the frozen check of each configuration compares with the rebuilt 1.0
+layout (s12, s13), and the grid with its feed points, which ``make
+power-sources`` writes unchanged from the 2.0 floorplan. The macro places and
+the floorplan settings are 1.0's. We did not compare the 2.0 abstract with
+1.1's byte for byte; its pins are the frozen ones.
+
+What changed inside: the layout is new, placed and routed from a netlist
+synthesised at 1,000 ps.
+
+==============================  ==============================================
+Item                            Release 2.0 (r15)
+==============================  ==============================================
+Synthesised cells               67,486 (66,722 in 1.1)
+Placed cells                    84,061 (84,405 in 1.1)
+Clock tree cells                1,754 (the same settings as 1.0)
+Hold cells                      2,971: 201 before 226 SRAM input pins, 981
+                                before 959 scan inputs, 1,789 elsewhere
+SLVT share                      1.2% (1.6% in 1.1)
+Utilisation                     60.2% of the core
+Scan chains                     16; chains 0, 3, 8, 12, 13 and 14 have 777
+                                flops, chains 1 to 2, 4 to 7 and 9 to 11 have
+                                776, chain 15 has 65
+==============================  ==============================================
+
+Timing at each grade, worst slack in ps. Internal timing is sign-off's (s13
+at 850 MHz, s12 at 1 GHz, on its own extraction); flat timing is the hand-off
+netlist with the hand-off SPEF and each mode's stand-alone SDC in a plain
+timer (h03, on the router's extraction). The timing model reads back within
+10 ps of flat timing at both grades (h03).
+
+=========  ======  ======  ================  ================  ============  ============
+grade      mode    corner  setup, sign-off   hold, sign-off    setup, flat   hold, flat
+=========  ======  ======  ================  ================  ============  ============
+850 MHz    func    SS      +180.4            +30.5             +180.2        +30.6
+850 MHz    func    FF      +340.6            +13.5             +342.0        +15.0
+850 MHz    shift   SS      +333.2            +30.5             +318.3        +30.6
+850 MHz    shift   FF      +711.4            +13.5             +704.9        +15.0
+1 GHz      func    SS      +87.2             +30.5             +80.6         +30.6
+1 GHz      func    FF      +252.6            +13.5             +254.0        +15.0
+1 GHz      shift   SS      +157.2            +30.5             +142.3        +30.6
+1 GHz      shift   FF      +535.4            +13.5             +528.9        +15.0
+=========  ======  ======  ================  ================  ============  ============
+
+At 1 GHz the worst setup path runs from the bypass entries of the commit loop
+(``u_commit.g_bypass[0].entry_top[7]``) to ``u_commit.c3_set``; at 850 MHz it
+is the lane input ``lr6_valid`` into its clock gate enable. The worst hold is
+a lane input at every corner in sign-off, ``lr3_data[19]`` at SS and
+``lr2_data[4]`` at FF, and in the flat timing at FF a scan input, padded to
+exactly the flow's 15 ps aim. The worst SRAM read at SS at 1 GHz has +122.8 ps
+(design review G9), so it passes with a macro clock to output up to 1.66 times
+the typical view's.
+
+Power and IR on the bench's workload, every macro accessed each cycle:
+
+=====================  ==========================  ==========================
+Figure                 850 MHz (s13)               1 GHz (s12)
+=====================  ==========================  ==========================
+power                  122.4 mW                    143.3 mW
+of it in the macros    110.5 mW (estimate)         129.5 mW (estimate)
+IR drop, worst rail    1.59% (11.1 mV)             1.86% (13.0 mV)
+clock latency at TT    330 ps                      330 ps
+clock skew, slew, TT   37 ps, 36 ps                37 ps, 36 ps
+=====================  ==========================  ==========================
 
 Release 1.1
 ===========
@@ -59,14 +143,14 @@ Timing before and after, worst slack in ps. Internal timing is sign-off's
 (s04 and s06); port timing is the worst port of each mode and corner in flat
 timing on the hand-off SPEF and SDC (h01 on 1.0, h02 on 1.1):
 
-======  ======  ===============  ===============  ==================  ==================
-mode    corner  setup, s04/s06   hold, s04/s06    port setup, h01/h02 port hold, h01/h02
-======  ======  ===============  ===============  ==================  ==================
-func    SS      +68.8 / +68.8    +15.7 / +21.4    +127.6 / +126.2     +22.8 / +21.4
-func    FF      +348.3 / +347.5  +9.6 / +12.5     +347.8 / +348.6     +15.0 / +15.5
-shift   SS      +285.2 / +285.2  +15.7 / +21.4    +777.1 / +775.8     +22.8 / +21.4
-shift   FF      +699.6 / +699.6  +9.6 / +12.5     +940.6 / +941.5     +15.0 / +15.5
-======  ======  ===============  ===============  ==================  ==================
+======  ======  ===============  ===============  ===================  ===================
+mode    corner  setup, s04/s06   hold, s04/s06    port setup, h01/h02  port hold, h01/h02
+======  ======  ===============  ===============  ===================  ===================
+func    SS      +68.8 / +68.8    +15.7 / +21.4    +127.6 / +126.2      +22.8 / +21.4
+func    FF      +348.3 / +347.5  +9.6 / +12.5     +347.8 / +348.6      +15.0 / +15.5
+shift   SS      +285.2 / +285.2  +15.7 / +21.4    +777.1 / +775.8      +22.8 / +21.4
+shift   FF      +699.6 / +699.6  +9.6 / +12.5     +940.6 / +941.5      +15.0 / +15.5
+======  ======  ===============  ===============  ===================  ===================
 
 The ECO repaired hold on sign-off's own parasitics, which lifted the fast
 corner's worst hold from +9.6 to +12.5 ps with one buffer, on
@@ -82,36 +166,42 @@ Views
 =====
 
 ``make handoff`` writes the views into ``build/handoff`` from the final layout.
-It never rebuilds the layout itself when called with ``-o build/eco/final.def
--o build/eco/final.gds``.
+It never rebuilds the layout itself when called with ``-o build/pnr/final.def
+-o build/pnr/final.gds``.
 
-==============================  ==================================================
-file                            content
-==============================  ==================================================
-``rpl_engine.gds``              routed layout with the cells merged, M1 to M7
-``rpl_engine.lef``              abstract: signal pins on the edges, VDD and VSS on
-                                the M7 straps, obstruction over the whole block on
-                                M1 to M7
-``rpl_engine.v``                final netlist with the scan chains stitched, the
-                                clock tree and the hold cells
-``rpl_engine_SS.lib``           timing model at SS (0.63 V, 100 C)
-``rpl_engine_FF.lib``           timing model at FF (0.77 V, 0 C)
-``rpl_engine_SS.spef``          parasitics for SS
-``rpl_engine_FF.spef``          parasitics for FF
-``rpl_engine_func_SS.sdc``      constraints of the functional mode at SS
-``rpl_engine_func_FF.sdc``      constraints of the functional mode at FF
-``rpl_engine_shift_SS.sdc``     constraints of the scan shift mode at SS
-``rpl_engine_shift_FF.sdc``     constraints of the scan shift mode at FF
-``rpl_engine_scan.tsv``         the 16 scan chains traced through the netlist
-``rpl_engine_feed_points.tsv``  the M7 feed points of VDD and VSS
-``trim_stack.tcl``              the script that cuts the kit's platform to M7
-==============================  ==================================================
+==================================  ==================================================
+file                                content
+==================================  ==================================================
+``rpl_engine.gds``                  routed layout with the cells merged, M1 to M7
+``rpl_engine.lef``                  abstract: signal pins on the edges, VDD and VSS on
+                                    the M7 straps, obstruction over the whole block on
+                                    M1 to M7
+``rpl_engine.v``                    final netlist with the scan chains stitched, the
+                                    clock tree and the hold cells
+``rpl_engine_SS.lib``               timing model at SS (0.63 V, 100 C)
+``rpl_engine_FF.lib``               timing model at FF (0.77 V, 0 C)
+``rpl_engine_SS.spef``              parasitics for SS
+``rpl_engine_FF.spef``              parasitics for FF
+``rpl_engine_func_SS.sdc``          constraints of the functional mode at SS
+``rpl_engine_func_FF.sdc``          constraints of the functional mode at FF
+``rpl_engine_shift_SS.sdc``         constraints of the scan shift mode at SS
+``rpl_engine_shift_FF.sdc``         constraints of the scan shift mode at FF
+``rpl_engine_func_1ghz_SS.sdc``     the same four files for the 1 GHz grade
+``rpl_engine_func_1ghz_FF.sdc``
+``rpl_engine_shift_1ghz_SS.sdc``
+``rpl_engine_shift_1ghz_FF.sdc``
+``rpl_engine_scan.tsv``             the 16 scan chains traced through the netlist
+``rpl_engine_feed_points.tsv``      the M7 feed points of VDD and VSS
+``trim_stack.tcl``                  the script that cuts the kit's platform to M7
+==================================  ==================================================
 
 Each timing model and each SPEF comes from a session that loads one corner
 only. With both corners loaded the fast model was given the slow clock to
 output delay, which would hide hold misses at the chip. The models are written
 from the flow's constraints, which leave ``scan_en`` and ``test_mode`` free, so
-one model carries the arcs of both modes.
+one model carries the arcs of both modes. The flow's constraints are the 1 GHz
+grade's; the model's arcs are delays and checks, which hold at either grade,
+and each grade's SDC gives its own period and budgets.
 
 Corners and modes
 -----------------
@@ -123,8 +213,8 @@ setup and 8 ps of hold uncertainty. There are two modes:
 ======  =========  ===========  ==================================================
 mode    scan_en    test_mode    clocks
 ======  =========  ===========  ==================================================
-func    0          0            core_clk 1.176 ns (850 MHz), reg_clk 5.0 ns,
-                                asynchronous to each other
+func    0          0            core_clk 1.176 ns (850 MHz) or 1.000 ns (1 GHz
+                                grade), reg_clk 5.0 ns, asynchronous to each other
 shift   1          1            both clock ports at 10 ns
 ======  =========  ===========  ==================================================
 
@@ -442,14 +532,16 @@ every second strap of each net (27.1 um apart across the straps) at eight
 heights 28.5 um apart along them, so no point is more than 30 um from the next.
 The list is in ``build/pnr/feed_points.tsv``, copied to
 ``rpl_engine_feed_points.tsv``, and the same points are the power sources of
-the sign-off configuration (``signoff/rpl_engine.toml``, ``[power]`` sources).
+the sign-off settings that both grades share (``signoff/block.toml``, ``[power]``
+sources).
 The chip grid must connect to the block's M7 straps at least at these points,
 and the drop of the chip grid up to them adds to the block's own.
 
 Static IR drop
 --------------
 
-From the sign-off run s04, at TT (0.70 V) on the bench's workload run
+Release 2.0's figures at both grades are in the Release 2.0 section; this
+section gives release 1.0's. From the sign-off run s04, at TT (0.70 V) on the bench's workload run
 (``test=workload,seed=1``), with ideal supplies at the 88 feed points of each
 net:
 

@@ -1,6 +1,6 @@
-=========================
+==========================
 Closure of the 1 GHz grade
-=========================
+==========================
 
 Release 2.0 is one new layout of the 1.1 function that serves two speed
 grades of the DPU. The fast bin runs ``core_clk`` at 1.000 GHz and the other

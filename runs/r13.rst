@@ -7,17 +7,17 @@ repair on sign-off's parasitics (the sign-off command's extraction of the
 routed layout, a 20 ps setup aim and a 12 ps hold aim). Synthesis estimated a
 miss of 16 ps before any repair (FLOW-040), with 3.8% SLVT.
 
-======================================  ===========  ==========
-Figure (SS setup, FF hold)              placed/GRT   routed
-======================================  ===========  ==========
-setup, flow's estimate or extraction    +57.5 ps     +71.5 ps
-setup, sign-off's parasitics                         +77.9 ps
-hold SS / FF, flow                      +30.2/+15.0  +29.9/+15.0
-hold SS / FF, sign-off's parasitics                  +29.8/+12.2
-global route over adjusted capacity     1,795 edges, none over physical
-cells / hold cells / SLVT               83,967 / 2,924 / 1.1%
-detailed route markers                               0
-======================================  ===========  ==========
+======================================  =============  ==========
+Figure (SS setup, FF hold)              placed/GRT     routed
+======================================  =============  ==========
+setup, flow's estimate or extraction    +57.5 ps       +71.5 ps
+setup, sign-off's parasitics                           +77.9 ps
+hold SS / FF, flow                      +30.2/+15.0    +29.9/+15.0
+hold SS / FF, sign-off's parasitics                    +29.8/+12.2
+global route over adjusted capacity     1,795 edges,   none over physical
+cells / hold cells / SLVT               83,967 / 2,92  4 / 1.1%
+detailed route markers                                 0
+======================================  =============  ==========
 
 The last repair found nothing under its aims and added no cell. Against
 m01's 107 ps miss on the 1.1 layout, synthesis and repair at the new clock

@@ -9,21 +9,21 @@ sign-off named. The last repair now checks that each sign-off parasitics file
 covers every routed net (87,125 of 87,125) and fails on negative slack after
 its repair.
 
-======================================  ===========  ===========  ============
-Figure                                  r13          r15          r15 sign-off
-                                                                  parasitics
-======================================  ===========  ===========  ============
-setup at SS, global route               +57.5 ps     +57.4 ps
-setup at SS, routed                     +71.5 ps     +75.4 ps     +82.0 ps
-hold at SS, routed                      +29.9 ps     +28.2 ps     +29.8 ps
-hold at FF, routed                      +15.0 ps     +13.8 ps     +13.5 ps
-ports without a buffer                  5            0
-cells / hold cells                      84,022/2,979 84,017/2,971
-SLVT share                              1.1%         1.2%
-global route over adjusted capacity     1,795 edges  1,632 edges  none over
-                                                                  physical
-detailed route markers                  0            0
-======================================  ===========  ===========  ============
+======================================  =============  =============  ============
+Figure                                  r13            r15            r15 sign-off
+                                                                      parasitics
+======================================  =============  =============  ============
+setup at SS, global route               +57.5 ps       +57.4 ps
+setup at SS, routed                     +71.5 ps       +75.4 ps       +82.0 ps
+hold at SS, routed                      +29.9 ps       +28.2 ps       +29.8 ps
+hold at FF, routed                      +15.0 ps       +13.8 ps       +13.5 ps
+ports without a buffer                  5              0
+cells / hold cells                      84,022/2,979   84,017/2,971
+SLVT share                              1.1%           1.2%
+global route over adjusted capacity     1,795 edges    1,632 edges    none over
+                                                                      physical
+detailed route markers                  0              0
+======================================  =============  =============  ============
 
 The last repair added no cell, since every end met its aims on sign-off's
 parasitics. The clock tree has 1,754 cells; core_clk reaches its 11,670

@@ -45,3 +45,7 @@ s12,1.1 RTL at 1 GHz (67486 cells),sign-off 1 GHz (record),87.2,0,13.5,none over
 s13,1.1 RTL at 1 GHz (67486 cells),sign-off 850 MHz (record),180.4,0,13.5,none over physical,0,12670.9,60.2,record renewed; all checks pass but faults (builds read build/eco)
 d02,1.1 RTL at 1 GHz (67486 cells),DRC draws on r15,,,,,0,,,default draw and seed 5 clean; 213 of 696 windows (30.6%) with a verdict
 v01,1.1 RTL at 1 GHz (67486 cells),coverage and mutants at 1 GHz,,,,,,,,extra bench rpl_rob_retire_tb kills mutant 22; 29 of 30 and 19 of 20
+h03,1.1 RTL at 1 GHz (67486 cells),hand-off views on r15,80.6,0,15.0,,,,,eight stand-alone SDCs (two grades) read cleanly; flat timing passes; read-back within 10 ps at both grades
+c01,1.1 RTL at 1 GHz (67486 cells),.ci/run on a clean clone of fd89c08,,,,,,,,12 passed and 0 failed with HOME unset in 42 minutes beside the release runs
+s14,1.1 RTL at 1 GHz (67486 cells),sign-off 850 MHz (make signoff; release),180.4,0,13.5,none over physical,0,12670.9,60.2,SIGNOFF PASS (31) with --release from a clean checkout of 2336cf8; own checks pass
+s15,1.1 RTL at 1 GHz (67486 cells),sign-off 1 GHz (make signoff; release),87.2,0,13.5,none over physical,0,12670.9,60.2,SIGNOFF PASS (31) with --release from a clean checkout of 2336cf8: release 2.0
