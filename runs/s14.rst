@@ -2,8 +2,8 @@ s14 and s15: make signoff with the release bars from a clean checkout
 =====================================================================
 
 ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=12`` in a clean clone of
-commit 2336cf8 (``build`` a link to an empty folder, ``../shared`` beside it
-for the lock check). The layout had been built in that clone at 06ab9e1, and
+commit 2336cf8 (``build`` a link to an empty folder, the locked files beside it for the
+lock check). The layout had been built in that clone at 06ab9e1, and
 the commits between change no input of the layout (the planted faults, the
 extra bench, the CI grade check and the record), so make went straight to the
 sign-off runs. The layout is r15 (DEF ff324e1d...), release 1.0 was rebuilt to

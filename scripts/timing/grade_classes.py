@@ -510,7 +510,7 @@ def main():
     table.add_argument("folder")
     table.add_argument("--path-slack", type=float, default=25.0)
     table.add_argument("--nldm", default="/opt/orfs/flow/platforms/asap7/lib/NLDM")
-    table.add_argument("--seq", default="/var/cache/rpl/build11/signoff/rpl_engine/liberty/opt/orfs/flow/platforms/asap7/lib/NLDM")
+    table.add_argument("--seq", default="build/signoff/rpl_engine/liberty/opt/orfs/flow/platforms/asap7/lib/NLDM")
     table.add_argument("--late", type=float, default=1.05)
     table.add_argument("--early", type=float, default=0.95)
     arguments = parser.parse_args()
