@@ -4,7 +4,7 @@ include tests/formal/formal.mk
 include releases/releases.mk
 
 .PHONY: all platform synth equiv equiv-placed equiv-final bench function early xcheck model ci signoff clean \
-        power-sources own-checks layout-targets gds-layers scan-shift formal layout
+        power-sources own-checks layout-targets gds-layers scan-shift formal layout spare-check spare-check-probes
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := all
 
@@ -114,7 +114,7 @@ power-sources: $(PNR_DIR)/floorplan.def
 # equivalence of its netlist with the RTL.
 CHECKS_DIR := $(BUILD)/checks
 
-own-checks: layout-targets gds-layers scan-shift equiv-final
+own-checks: layout-targets gds-layers scan-shift equiv-final spare-check
 
 layout-targets: $(LAYOUT_DIR)/final.def
 	mkdir -p $(CHECKS_DIR)
@@ -123,6 +123,29 @@ layout-targets: $(LAYOUT_DIR)/final.def
 	  status=$$?; grep -E '^(ok|FAIL|figure)' $(CHECKS_DIR)/layout_targets.log; \
 	  [ $$status -eq 0 ] && grep -q '^Layout targets: PASS' $(CHECKS_DIR)/layout_targets.log \
 	  || { tail -n 5 $(CHECKS_DIR)/layout_targets.log; exit 1; }
+
+# Every planned spare at its place, inputs on its cluster's tie, outputs open, flops on their
+# clock, scan enable and chain; and the distance from the logic to the nearest spare of each type.
+SPARE_LEFS = $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef)
+
+spare-check: $(LAYOUT_DIR)/final.def
+	mkdir -p $(CHECKS_DIR)
+	/usr/bin/python3 scripts/check_spares.py --def $(LAYOUT_DIR)/final.def --plan $(PNR_DIR)/spares.tsv \
+	  --lef $(SPARE_LEFS) > $(CHECKS_DIR)/spares.log 2>&1; status=$$?; cat $(CHECKS_DIR)/spares.log; exit $$status
+
+# The spare check seen to fail on two spoilt copies of the final DEF: one spare removed, and one
+# spare's output joined to logic.
+spare-check-probes: $(LAYOUT_DIR)/final.def
+	mkdir -p $(CHECKS_DIR)
+	for spoil in remove connect; do \
+	  /usr/bin/python3 tests/layout/spoil_def.py $(LAYOUT_DIR)/final.def $(CHECKS_DIR)/final_$$spoil.def $$spoil \
+	    spare_07_nand2x1_1 || exit 1; \
+	  if /usr/bin/python3 scripts/check_spares.py --def $(CHECKS_DIR)/final_$$spoil.def --plan $(PNR_DIR)/spares.tsv \
+	      --lef $(SPARE_LEFS) > $(CHECKS_DIR)/spares_$$spoil.log 2>&1; then \
+	    echo "Spare check passed a layout with a spare's $$spoil: MISSED"; exit 1; \
+	  fi; \
+	  grep -H '^FAIL' $(CHECKS_DIR)/spares_$$spoil.log; \
+	done
 
 # The kit's own technology file still names the layers above M7.
 gds-layers: $(LAYOUT_DIR)/final.gds

@@ -848,6 +848,297 @@ edge, ``cd_*`` on M6 at the east edge (over the ROB macros), and ``dsp_*`` and
 the south pins on M5. The lane pins alternate between M5 and M7, because they
 cross the north row. Every pin keeps clear of the power straps on its layer.
 
+Spare cells
+-----------
+
+Release 2.1 adds spare cells to the base layers, so that a later fix can be
+made with a metal-only change. We size them for the fixes such a change will
+carry: a term added to a decode or a compare, a gated enable, a register bit,
+or a state change of one to four bits. The spares stand in clusters of 33
+cells on a 40 um grid over the standard-cell area. The figures below are from
+the 2.0 layout (r15) and its 1 GHz sign-off (s12), unless a run is named.
+
+=============== =============================================== ==========
+group           cells (all ``_ASAP7_75t_L``)                    per cluster
+=============== =============================================== ==========
+ties            TIELOx1, TIEHIx1                                2
+gates           NAND2x1 2, NAND3x1, NOR2x1 2, NOR3x1, AND2x2 2, 23
+                AND3x1, OR2x2 2, OR3x1, AOI21x1, OAI21x1,
+                AOI22x1, OAI22x1, XOR2x2, XNOR2x2, INVx2 2,
+                INVx4, BUFx2, BUFx4
+hold cells      HB1xp67 2, HB2xp67 2, HB3xp67, HB4xp67          6
+scan flops      SDFHx1 2, on ``core_clk``                       2
+total                                                           33
+=============== =============================================== ==========
+
+AND2 and OR2 are taken at x2, the smallest size the library has. XOR2x2 and
+XNOR2x2 are taken because they are narrower than their x1 and have two thirds
+of its input capacitance. Every gate input and the D of each flop sit on the
+cluster's low tie, and the gate outputs are left open. The high tie drives
+nothing and is kept for a fix that needs a constant one. A cluster takes
+13.7 um of row. It is placed as two rows of 8.2 um, which leave room for the
+register port's extra flops in every cluster.
+
+The clusters in the register port's region carry two more SDFHx1 on
+``reg_clk``. Spare flops have no reset, because the design's resets are
+synchronous. A fix puts a spare AND2x2 or NOR2x1 in front of D.
+
+Cluster places
+~~~~~~~~~~~~~~
+
+The standard-cell area is found from the core and the placed macros. Every
+macro with its 1 um halo is kept out, and so is the channel between two macros
+of a row that stand up to 8 um apart. The cluster points form a regular grid
+of 40 um, half a pitch in from the core corner. A grid square whose centre
+lies in one of the dense regions below gets a point at that centre too. These
+regions are taken from where the 2.0 layout placed the registers of the units
+named. No point is kept in the avoided region, which is the hot spot of the
+2.0 congestion map at the west end of the macro rows. There, global route
+overflow over the adjusted capacity was concentrated at x 100 to 120 um and
+y 80 to 180 um, and in the west part of the band.
+
+=========================== =============================================
+region (x0 y0 x1 y1, um)    units placed there in 2.0
+=========================== =============================================
+120 60 262 125              commit head and C0 to C3
+10 90 110 145               ROB head and pending compare
+70 125 190 187              lane ingress
+2 100 68 228                pre-check and dispatch queue
+2 1 68 30                   register port, and the ``reg_clk`` spare flops
+100 80 120 180              avoided (congestion hot spot)
+=========================== =============================================
+
+A point takes the nearest pair of rows within 10 um where both halves of the
+cluster fit clear of the keep-out and of the taps. A point with no such place
+is dropped. The first 2.1 floorplan gave 35 clusters.
+
+Reach and pitch
+~~~~~~~~~~~~~~~
+
+A spare placed away from the logic it fixes costs the wire twice. The old
+driver drives the wire to the spare, and the spare drives it back to the load.
+We take the weakest logic spare for both legs, a wire on M2 and M3, and the
+largest spare input (1.25 fF) as the load. Setup at SS is derated by 1.05.
+
+=================================== ============================ ========================
+item                                figure                       source
+=================================== ============================ ========================
+drive of the weakest spare (AND3x1) 5.15 kohm                    slope of the SS tables
+wire on M2 and M3                   41 ohm/um, 0.195 fF/um       R of the platform, C
+                                                                 from s12's extraction
+delay of a spare driving L um       30.3 + 1.06 L + 0.004 L^2 ps
+slack of a joined path              160 ps                       5th percentile of 1,838
+                                                                 control endpoints, SS
+added delay allowed                 140 ps                       less the 20 ps setup aim
+one-way reach                       77 um
+round-trip reach                    40 um
+grid pitch                          40 um
+=================================== ============================ ========================
+
+Routing is Manhattan, and on a square grid of pitch P the point farthest from
+every cluster is a square's centre, P away. The pitch is therefore set to the
+round-trip reach. A fix into one of the tighter paths (the commit loop and the
+lane decode, down to +87 ps) needs a closer cluster or a BUFx4 (1.3 kohm) as
+the spare. The macro channels are outside the grid's coverage. Logic there can
+be fixed from the cluster at the channel mouth with the one-way reach, or with
+a BUFx4.
+
+Hold cells
+~~~~~~~~~~
+
+A new path through one spare gate has a hold slack at FF of 8.2 - 1.05 dB ps,
+where dB is how much later the capture leaf is clocked than the launch leaf.
+Leaf pairs whose registers lie within 40 um of each other differ by 2.4 ps at
+the median and 20.3 ps at worst (26.4 ps across the die). Padding is to the
+12 ps hold aim, and a macro input asks for 50 ps of hold. Each cluster holds
+six hold cells, enough for one macro input and four paths between leaves.
+
+==================================== =============== ========== ===========
+new path                             padding (ps)    cell       per cluster
+==================================== =============== ========== ===========
+90% of leaf pairs within 40 um       10.6            HB1xp67    2
+99% of leaf pairs within 40 um       16.2            HB2xp67    2
+worst leaf pair within 40 um         25.1            HB3xp67    1
+macro input (estimate)               34.7            HB4xp67    1
+==================================== =============== ========== ===========
+
+A fix that opens more paths takes hold cells from a neighbouring cluster,
+whose extra 40 um of wire only helps hold. A hold cell costs 30 to 82 ps of
+setup at SS. A fix that uses the full reach and also needs a hold cell must
+take a closer spare.
+
+Spare flops
+~~~~~~~~~~~
+
+The spare flops are clocked from the ``core_clk`` port net before the tree is
+built, and the tree takes them as sinks of its root branch. The register port's
+spares hang on ``reg_clk`` in the same way. Each spare flop is a scan group of
+its own, and the stitch takes it into whichever chain passes by. The
+``core_clk`` spares join chains 0 to 14, and the ``reg_clk`` spares chain 15.
+The hold at every spare scan input is reported at the tree stage and must not
+be negative. After a metal-only change a spare flop can be moved by metal to a
+nearby gated leaf of the tree.
+
+The main chain length is the number of ``core_clk`` scan flops over 15. The
+2.1 figures below assume that synthesis gives the 2.0 count.
+
+============================================ ============ =================
+chains                                       2.0 (r15)    2.1, 35 clusters
+============================================ ============ =================
+``core_clk`` scan flops in chains 0 to 14    11,646       11,716
+main chain length                            776 to 777   781 to 782
+chain 15 (``reg_clk``)                       65           69
+============================================ ============ =================
+
+Protection
+~~~~~~~~~~
+
+A protected cell (dont_touch) takes no new connection. The order of the steps
+is therefore fixed (design review, item J1).
+
+* The supplies are connected before any spare is protected.
+* Gates, ties and hold cells are protected when they are placed, with their
+  nets.
+* The spare flops are stitched like any flop and protected after the stitch
+  at the tree stage and its hold repair. A protected flop could take no scan
+  or clock connection, and hold repair pads in front of no protected cell.
+
+The spare count checks every planned spare by name, cell and place. It runs
+after global placement, each stitch, placement repair, the tree and its
+repair, global route, route, fill, the route ECO, the last repair and the
+final export, and it fails the stage on any difference. A separate check on
+the final layout also confirms the ties, the open outputs, the flops' clock,
+scan enable and chain, and reports the distance from every cell to the
+nearest spare of each type.
+
+Sizing case F2
+~~~~~~~~~~~~~~
+
+The largest fix we sized is the one for F2 (design review, item F2). It holds
+the commit start of the ROB head while the head's tag is still queued for
+dispatch (``head_start`` becomes ``head_start & ~hold``). ``hold`` is true when
+a valid word of the two-word dispatch queue carries the head's 7-bit tag. The
+valid terms come from the queue count and head pointer. They are needed
+because a word keeps its contents after its transfer and P3 writes the tail
+word for rejects too (design review, item J2). Without them the compare
+matches a stale tag and holds the head for ever.
+
+============================= ======== ==========================================
+variant                       cells    makeup
+============================= ======== ==========================================
+two-word compare              36       14 XOR2 or XNOR2, 4 NOR3, 2 NOR2, 2 NAND3,
+                                       2 AOI21, 2 AND2x2, 10 BUFx4 or INVx4
+one-word compare              21       7 XOR2 or XNOR2, 2 NOR3, NOR2, INVx2,
+                                       NAND3, AND2x2, 8 BUFx4 or INVx4
+============================= ======== ==========================================
+
+The one-word variant compares only the queue's head word, which is correct
+only if a queued tag equal to the ROB head is always in that word. That
+invariant is unproven. The queued tags and the queue head pointer sit in the
+north-west corner beside the ``dsp_*`` pins, while the ROB head pointer, the
+queue count and ``head_start`` sit in the band at x 140 to 156 um. The compare
+would be built in the north-west clusters, the head and count bits driven
+there from the band clusters, and the AND placed in the cluster beside
+``head_start``. The longest wire runs 228 um from cluster to cluster, and the
+two-word fix adds 2.1 mm of wire. The timing below is a hand estimate on the
+timed ``head_start`` node, with M4 and M5 wire and BUFx4 drivers.
+
+============================================== =========== ====================
+path                                           2.0         with the fix
+============================================== =========== ====================
+worst setup path through ``head_start`` (SS)   +134.5 ps   about +77 ps
+new compare path, one-word (SS)                            about +100 ps
+new compare path, two-word (SS)                            about +66 ps
+worst hold path through ``head_start`` (FF)    +81.4 ps    no less
+============================================== =========== ====================
+
+With x1 drivers each 200 um leg costs about 330 ps and the path fails by about
+240 ps. Every new path crosses at least one 200 um leg and four gates, and
+needs no hold cell. The fix meets 1 GHz on paper, but it needs about eight
+clusters' worth of cells, among them every strong driver of those clusters.
+The grid could carry it only by emptying them. Release 2.1 keeps the 2.0
+function, and F2 stays open as in 2.0.
+
+Share of the spares
+~~~~~~~~~~~~~~~~~~~
+
+Recomputed from the per-cluster figures for 35 clusters and the four
+``reg_clk`` flops. Leakage is the mean over input states, because the
+libraries give it per state only. SS gives the most, since it is
+characterised at 100 C.
+
+================================ ============ ============ ======
+item                             spares       2.0 (r15)    share
+================================ ============ ============ ======
+cells                            1,159        84,061       1.38%
+cell area (um2)                  130.6        12,670.9     1.03%
+leakage of the cells, TT (uW)    1.37         153.6        0.89%
+leakage with the macros, TT (uW) 1.37         2,973        0.05%
+leakage of the cells, SS (uW)    13.3         1,426        0.94%
+``core_clk`` sinks               70           11,670       0.60%
+``reg_clk`` scan flops           4            65           6.2%
+================================ ============ ============ ======
+
+The spare area is 0.20% of the core area.
+
+Input port buffers
+------------------
+
+Every input that drives logic gets one BUFx2_ASAP7_75t_L. The buffer is made
+and fixed before global placement, and its port net is kept (dont_touch) from
+then on (design review, items H1 and J5). The chip then sees the same first
+cell on every input, and hold repair pads after it. Run r14 of release 2.0
+kept the input nets only from global placement on. By then timing-driven
+placement had removed some port buffers, and ``lr7_data[29]`` was left joined
+straight to its flop, 27.5 ps short of hold at SS. Marking the buffer and its
+net when the buffer is made prevents that.
+
+The buffer sits beside its pin where the pin faces standard-cell rows. Where
+the pin sits over a macro or a macro channel, it sits in a strip of the first
+three rows past the macro and its 1 um halo, at the pin's x on the north and
+south edges and at the pin's y on the east edge. Every buffer lies within
+12 um of its pin's x (or y) and never inside a channel's x span, which is kept
+for the channel's bus tracks.
+
+======== ========== ====== ===================================================
+edge     place      count  inputs
+======== ========== ====== ===================================================
+west     beside     129    ``pd_valid``, ``pd_data``
+south    beside     30     ``reg_req``, ``reg_write``, ``reg_addr[15:2]``,
+                           ``reg_wdata[8:0]``, ``core_rst_n``, ``reg_rst_n``,
+                           ``scan_en``, ``test_mode``, ``scan_in[15]``
+north    beside     1      ``dsp_ready``
+north    strip      392    ``lrN_valid``, ``lrN_data`` (8 lanes)
+south    strip      15     ``scan_in[14:0]``
+east     strip      1      ``cd_ready``
+total               568
+======== ========== ====== ===================================================
+
+The clock ports are not buffered, since they are left to the tree. The 25
+unread inputs (``reg_addr[1:0]`` and ``reg_wdata[31:9]``) get no buffer. The
+kept buffers of the scan inputs start the scan chains. Outputs stay as in 2.0,
+with each port net kept from global placement on.
+
+The strips take standard-cell rows where the lane wires enter the band. Three
+rows of 0.27 um are used below the north row's halo along x 70 to 284 um, less
+the channels. That is about 0.8 um of band height, except at the top pair,
+where the strip lies below the top-copy macros, above the band. Its effect on
+the band's congestion has not been measured yet.
+
+The port check runs at placement, after the route ECO and after the last
+repair, and fails the stage in any of these cases.
+
+* An input with a planned buffer drives anything but that buffer. The buffer
+  must be the only load, the planned cell at its planned site, fixed and
+  protected, with its port net protected.
+* The buffer lies deeper than the strip (three rows) from the core edge or
+  from the macro past which it sits, or further than 12 um along the edge
+  from its pin.
+* An input without a planned buffer drives anything.
+
+Outputs are checked as in 2.0. An output net may reach only buffers,
+inverters and delay cells, or be driven by a tie cell.
+
 Power grid
 ----------
 

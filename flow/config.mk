@@ -39,11 +39,35 @@ export MACRO_ROWS_HALO_X       = 1.0
 export MACRO_ROWS_HALO_Y       = 1.0
 export TAPCELL_TCL             = $(FLOW_DIR)/tapcell.tcl
 export PDN_TCL                 = $(FLOW_DIR)/pdn.tcl
-export POST_PDN_TCL            = $(FLOW_DIR)/feed_points.tcl
+export POST_PDN_TCL            = $(FLOW_DIR)/pdn_post.tcl
 export PDN_M7_PITCH            = 13.5
 export PDN_FEED_MAX_PITCH      = 30
 export PDN_MAX_TRACK_SHARE     = 25
 export PNR_FEED_POINTS        ?= $(PROJECT_DIR)/build/pnr/feed_points.tsv
+
+# SPARE CELLS
+# One cluster: a low and a high tie, 23 gates, six hold cells and two scan flops on core_clk,
+# in two rows; the clusters in the register port's region hold two more scan flops on reg_clk.
+# The cluster points lie on a grid of SPARE_PITCH over the standard-cell area, with one more
+# at each square's centre in the dense regions, where the 2.0 layout placed the commit head
+# and C0 to C3, the ROB head and pending compare, the lane ingress, the pre-check and its
+# dispatch queue, and the register port. The avoided region is the hot spot of the 2.0
+# congestion map, at the west end of the macro rows. The specification's floorplan section
+# derives these figures.
+export SPARE_CELL_SUFFIX    = _ASAP7_75t_L
+export SPARE_TIES           = TIELOx1 TIEHIx1
+export SPARE_GATES          = NAND2x1 NAND2x1 NAND3x1 NOR2x1 NOR2x1 NOR3x1 AND2x2 AND2x2 AND3x1 OR2x2 OR2x2 OR3x1 \
+                              AOI21x1 OAI21x1 AOI22x1 OAI22x1 XOR2x2 XNOR2x2 INVx2 INVx2 INVx4 BUFx2 BUFx4
+export SPARE_HOLD_CELLS     = HB1xp67 HB1xp67 HB2xp67 HB2xp67 HB3xp67 HB4xp67
+export SPARE_FLOPS          = SDFHx1 SDFHx1
+export SPARE_REG_CLK_FLOPS  = SDFHx1 SDFHx1
+export SPARE_PITCH          = 40
+export SPARE_DENSE_REGIONS  = {120 60 262 125} {10 90 110 145} {70 125 190 187} {2 100 68 228} {2 1 68 30}
+export SPARE_AVOID_REGIONS  = {100 80 120 180}
+export SPARE_REG_CLK_REGION = {2 1 68 30}
+export SPARE_SEARCH         = 10
+export SPARE_CHANNEL_MOUTH  = 5
+export SPARE_PLAN           = $(PNR_OUTPUT_DIR)/spares.tsv
 
 # ROUTING LAYERS
 # Nothing above M7, which the chip grid feeds.
@@ -57,6 +81,23 @@ export SCAN_CLOCK_PORTS    = core_clk reg_clk
 export SCAN_SEPARATE_CLOCK = reg_clk
 export SCAN_SEPARATE_CHAIN = 15
 export SCAN_CHAINS         = 16
+
+# INPUT PORT BUFFERS
+# Placed and kept before global placement; global placement buffers the outputs only.
+export PRE_GLOBAL_PLACE_TCL    = $(FLOW_DIR)/port_buffers.tcl
+export BUFFER_PORTS_ARGS       = -outputs
+export INPUT_BUFFER_CELL       = BUFx2_ASAP7_75t_L
+export INPUT_BUFFER_STRIP_ROWS = 3
+export INPUT_BUFFER_REACH      = 12
+export INPUT_BUFFER_HALO       = $(MACRO_ROWS_HALO_X)
+export INPUT_BUFFER_CHANNEL    = $(MACRO_CHANNEL_WIDTH)
+export INPUT_BUFFER_PLAN       = $(PNR_OUTPUT_DIR)/input_buffers.tsv
+# The inputs that no register reads, which get no buffer.
+export INPUT_BUFFER_UNREAD     = reg_addr[0] reg_addr[1] reg_wdata[9] reg_wdata[10] reg_wdata[11] reg_wdata[12] \
+                                 reg_wdata[13] reg_wdata[14] reg_wdata[15] reg_wdata[16] reg_wdata[17] reg_wdata[18] \
+                                 reg_wdata[19] reg_wdata[20] reg_wdata[21] reg_wdata[22] reg_wdata[23] reg_wdata[24] \
+                                 reg_wdata[25] reg_wdata[26] reg_wdata[27] reg_wdata[28] reg_wdata[29] reg_wdata[30] \
+                                 reg_wdata[31]
 
 # PLACE
 export PRE_IO_PLACEMENT_TCL   = $(FLOW_DIR)/pins.tcl

@@ -66,3 +66,15 @@ set_dont_use $::env(HOLD_DELAY_CELLS)
 repair_timing_helper -setup
 detailed_placement
 check_placement -verbose
+
+# SPARE FLOPS
+# Protected once the last stitch and its hold repair are done, since a protected flop takes
+# no scan or clock connection. Every spare scan input must meet hold here.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_* [$inst getName]] && [[$inst getMaster] isSequential]} {
+    $inst setDoNotTouch 1
+  }
+}
+source [file join [file dirname [info script]] spare_check.tcl]
+check_spare_hold tree
+check_spares "tree repair"

@@ -4,6 +4,8 @@ load_design $::env(FINAL_START_DB) $::env(FINAL_START_SDC)
 # SUPPLIES
 # Fill cells and every cell added since the floorplan join the supply nets.
 global_connect
+source [file join [file dirname [info script]] spare_check.tcl]
+check_spares final
 
 # FINAL FILES
 # The DEF is written before anything is extracted, since extraction drops the router's patches.

@@ -91,6 +91,12 @@ check_power_grid -net VDD
 check_power_grid -net VSS
 puts "Check: $loose_supplies supply pins on no net"
 
+# SPARES AND PORT BUFFERS
+source [file join [file dirname [info script]] spare_check.tcl]
+check_spares placement
+source [file join [file dirname [info script]] port_check.tcl]
+check_port_buffers placement
+
 if {[llength $unmatched] || $setup_lines || $macro_faults || $placement_faults || $loose_supplies} {
   utl::error FLW 950 "Placement checks failed"
 }

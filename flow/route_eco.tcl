@@ -55,5 +55,8 @@ extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 hold_summary after
 source [file join [file dirname [info script]] port_check.tcl]
 check_port_buffers "Route ECO"
+source [file join [file dirname [info script]] spare_check.tcl]
+check_spares "route ECO"
+check_spare_hold "route ECO"
 
 orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)

@@ -70,6 +70,40 @@ foreach clock_port $::env(SCAN_CLOCK_PORTS) {
   }
 }
 
+# SPARE FLOPS
+# A spare flop hangs on the clock port until a fix moves it, so it joins the branch of the
+# nearest flop of its domain, where the chain passes by anyway.
+set spares {}
+set others {}
+foreach name [array names branch] {
+  set inst [$block findInst $name]
+  lassign [$inst getLocation] x y
+  if {[string match spare_* $name]} {
+    lappend spares [list $name $x $y]
+  } else {
+    lappend others [list $name $x $y]
+  }
+}
+foreach spare $spares {
+  lassign $spare name x y
+  set best ""
+  set best_distance -1
+  foreach other $others {
+    lassign $other other_name u v
+    if {$domain($other_name) ne $domain($name)} {
+      continue
+    }
+    set distance [expr {abs($u - $x) + abs($v - $y)}]
+    if {$best_distance < 0 || $distance < $best_distance} {
+      set best $other_name
+      set best_distance $distance
+    }
+  }
+  if {$best ne ""} {
+    set branch($name) $branch($best)
+  }
+}
+
 # SYNCHRONISER FIRST STAGES
 # A scan flop whose D comes from a flop of another domain and whose output feeds one flop
 # alone, of its own domain; buffers and inverters count as wire, and scan inputs do not count.
@@ -414,7 +448,13 @@ dict for {chain order} $chains {
     if {[$in getNet] eq "NULL"} {
       $in connect [odb::dbNet_create $block "scan_in_$chain"]
     }
-    set previous [port_buffer $port_master [$in getNet] "scan_in_buffer_$chain"]
+    # The scan inputs have their kept buffers from before global placement.
+    set kept [lindex [[$in getNet] getITerms] 0]
+    if {$kept ne "" && [string match input_buffer_* [[$kept getInst] getName]]} {
+      set previous [output_net [$kept getInst]]
+    } else {
+      set previous [port_buffer $port_master [$in getNet] "scan_in_buffer_$chain"]
+    }
   } else {
     set previous [dict get $chain_input $chain]
   }
@@ -468,6 +508,8 @@ dict for {chain order} $chains {
 # placement put on the old scan connections, now drive nothing.
 eliminate_dead_logic
 global_connect
+source [file join [file dirname [info script]] spare_check.tcl]
+check_spares "$scan_stage stitch"
 
 if {$scan_stage eq "place"} {
   global_placement -incremental -timing_driven -density [place_density_with_lb_addon]

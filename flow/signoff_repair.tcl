@@ -29,23 +29,13 @@ proc read_constraints {} {
   set_propagated_clock [all_clocks]
 }
 
-# A net that a parasitics file leaves out would keep the router's extraction here, so each file
-# must hold at least one net for every routed signal net of the layout.
+source [file join [file dirname [info script]] spef_check.tcl]
+
 proc read_signoff_parasitics {} {
-  set routed 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getWire] ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      incr routed
-    }
-  }
   foreach corner $::env(CORNERS) signoff_corner $::env(CLOSURE_SIGNOFF_CORNERS) {
     set spef $::env(CLOSURE_SPEF_DIR)/$signoff_corner.spef
-    set nets [exec grep -c {^\*D_NET} $spef]
-    if {$nets < $routed} {
-      utl::error FLW 968 "Closure: $spef holds $nets nets against $routed routed nets"
-    }
+    check_spef_nets $spef $signoff_corner
     read_spef -corner $corner $spef
-    puts "Closure: $signoff_corner parasitics hold $nets nets for $routed routed nets"
   }
 }
 
@@ -111,6 +101,9 @@ read_constraints
 timing_summary "after repair, router extraction"
 source [file join [file dirname [info script]] port_check.tcl]
 check_port_buffers "Closure"
+source [file join [file dirname [info script]] spare_check.tcl]
+check_spares "last repair"
+check_spare_hold "last repair"
 
 # VERDICT
 # Sign-off judges the result on its own extraction. On the router's, setup and hold must still

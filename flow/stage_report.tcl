@@ -18,6 +18,8 @@ switch $stage {
 
 # CELLS AND AREA
 set block [ord::get_db_block]
+source [file join [file dirname [info script]] spare_check.tcl]
+check_spares $stage
 set core [$block getCoreArea]
 set dbu2 [expr {pow([$block getDbUnitsPerMicron], 2)}]
 set cells 0
@@ -26,6 +28,8 @@ set cell_area 0.0
 set macro_area 0.0
 set clock_cells 0
 set hold_cells 0
+set spares 0
+set spare_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {double([$master getWidth]) * [$master getHeight]}]
@@ -41,6 +45,10 @@ foreach inst [$block getInsts] {
   if {[string match *_ASAP7_75t_SL [$master getName]]} {
     incr slvt
   }
+  if {[string match spare_* [$inst getName]]} {
+    incr spares
+    set spare_area [expr {$spare_area + $area}]
+  }
   if {[string match hold* [$inst getName]]} {
     incr hold_cells
   }
@@ -51,6 +59,12 @@ foreach inst [$block getInsts] {
 puts [format "Stage %s: %d cells, %d clock tree cells, %d hold cells, cell area %.1f um2, utilisation %.1f%%, SLVT %.1f%%" \
   $stage $cells $clock_cells $hold_cells [expr {$cell_area / $dbu2}] \
   [expr {100.0 * ($cell_area + $macro_area) / ([$core dx] * double([$core dy]))}] [expr {100.0 * $slvt / $cells}]]
+puts [format "Stage %s: without the spares %d cells, cell area %.1f um2, utilisation %.1f%%, SLVT %.1f%%;\
+  spares %d cells (%.1f%%), %.1f um2 (%.1f%% of cell area)" $stage [expr {$cells - $spares}] \
+  [expr {($cell_area - $spare_area) / $dbu2}] \
+  [expr {100.0 * ($cell_area - $spare_area + $macro_area) / ([$core dx] * double([$core dy]))}] \
+  [expr {100.0 * $slvt / ($cells - $spares)}] $spares [expr {100.0 * $spares / $cells}] [expr {$spare_area / $dbu2}] \
+  [expr {100.0 * $spare_area / $cell_area}]]
 
 # SLACK BY CORNER
 set report $out/${stage}_timing.rpt
