@@ -31,7 +31,7 @@ PNR_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # A stage that fails shows the end of its log.
 pnr_log_tail = { tail -n 30 $(1); exit 1; }
 
-.PHONY: floorplan place pnr-picture pnr-check cts global-route route final gds routed-picture
+.PHONY: floorplan place pnr-picture pnr-check check-probes cts global-route route final gds routed-picture
 
 floorplan: $(PNR_DIR)/floorplan.def
 place: $(PNR_DIR)/placed.def
@@ -64,10 +64,17 @@ $(PNR_DIR)/placed.def: $(PNR_DIR)/floorplan.def
 	$(PNR_MAKE) clean_place place > $(PNR_DIR)/place.log 2>&1 || $(call pnr_log_tail,$(PNR_DIR)/place.log)
 	$(PNR_MAKE) run RUN_SCRIPT=$(abspath flow/export.tcl) EXPORT_STAGE=place \
 	  > $(PNR_DIR)/place_export.log 2>&1 || $(call pnr_log_tail,$(PNR_DIR)/place_export.log)
-	grep -E '^(Scan: place, chain|Placed:)' $(PNR_DIR)/place.log $(PNR_DIR)/place_export.log | cut -d: -f2- | head -n 40
+	grep -E '^(Scan: place, chain|Placed:|Spares:|Ports:)' $(PNR_DIR)/place.log $(PNR_DIR)/place_export.log | cut -d: -f2- | cut -c1-160 | head -n 40
 	$(PNR_MAKE) run RUN_SCRIPT=$(abspath flow/place_checks.tcl) \
 	  > $(PNR_DIR)/place_checks.log 2>&1 || $(call pnr_log_tail,$(PNR_DIR)/place_checks.log)
-	grep -E '^Check:' $(PNR_DIR)/place_checks.log
+	grep -E '^(Check|Spares|Ports):' $(PNR_DIR)/place_checks.log | cut -c1-160
+
+# CHECK PROBES
+# The port check and the spare count, each seen to fail on a spoilt copy of the placed database.
+check-probes: $(PNR_DIR)/placed.def tests/layout/check_probes.tcl
+	$(PNR_MAKE) run RUN_SCRIPT=$(abspath tests/layout/check_probes.tcl) PROBE_DB=$(abspath $(PNR_DIR))/placed.odb \
+	  NUM_CORES=1 > $(PNR_DIR)/check_probes.log 2>&1 || $(call pnr_log_tail,$(PNR_DIR)/check_probes.log)
+	grep '^Probe' $(PNR_DIR)/check_probes.log
 
 # PICTURE
 # OpenROAD leaves out cells under a pixel, so the picture is drawn four times
@@ -97,7 +104,7 @@ $(PNR_DIR)/cts.odb: $(PNR_DIR)/placed.def flow/cts_prepare.tcl flow/cts_repair.t
 define pnr_stage_report
 	$(PNR_MAKE) run RUN_SCRIPT=$(abspath flow/stage_report.tcl) REPORT_STAGE=$(1) \
 	  > $(PNR_DIR)/$(1)_report.log 2>&1 || $(call pnr_log_tail,$(PNR_DIR)/$(1)_report.log)
-	grep -hE '^(Stage [a-z_]+|Clock tree):' $(wildcard $(PNR_DIR)/$(1).log) $(PNR_DIR)/$(1)_report.log | head -n 60
+	grep -hE '^(Stage [a-z_]+|Clock tree|Spares):' $(wildcard $(PNR_DIR)/$(1).log) $(PNR_DIR)/$(1)_report.log | cut -c1-200 | head -n 60
 endef
 
 # GLOBAL ROUTE
@@ -125,7 +132,7 @@ $(PNR_DIR)/routed.odb: $(PNR_DIR)/global_route.odb flow/route_eco.tcl flow/port_
 	! grep -m 5 -A 2 'violation type' $(PNR_REPORTS)/5_route_drc.rpt
 	$(PNR_MAKE) run RUN_SCRIPT=$(abspath flow/route_eco.tcl) ECO_OUTPUT=5_2_route.odb NUM_CORES=$(PNR_ROUTE_THREADS) \
 	  > $(PNR_DIR)/route_eco.log 2>&1 || $(call pnr_log_tail,$(PNR_DIR)/route_eco.log)
-	grep -E '^Route ECO:|Number of violations' $(PNR_DIR)/route_eco.log | tail -n 8
+	grep -E '^(Route ECO|Spares|Ports):|Number of violations' $(PNR_DIR)/route_eco.log | cut -c1-160 | tail -n 10
 	! grep -m 5 -A 2 'violation type' $(PNR_REPORTS)/5_route_eco_drc.rpt
 	$(PNR_MAKE) do-5_3_fillcell do-5_route do-5_route.sdc > $(PNR_DIR)/fill.log 2>&1 \
 	  || $(call pnr_log_tail,$(PNR_DIR)/fill.log)
@@ -149,7 +156,7 @@ $(PNR_RESULTS)/6_0_closure.odb: $(CLOSURE_DIR)/parasitics/SS.spef flow/signoff_r
 	  CLOSURE_START_SDC=5_route.sdc CLOSURE_SPEF_DIR=$(abspath $(CLOSURE_DIR))/parasitics \
 	  CLOSURE_OUTPUT=6_0_closure.odb NUM_CORES=$(PNR_ROUTE_THREADS) > $(CLOSURE_DIR)/repair.log 2>&1 \
 	  || $(call pnr_log_tail,$(CLOSURE_DIR)/repair.log)
-	grep -E '^(Closure timing|Closure repair)|RSZ-00(32|46|98)|Number of violations' $(CLOSURE_DIR)/repair.log | tail -n 16
+	grep -E '^(Closure|Spares|Ports)|RSZ-00(32|46|98)|Number of violations' $(CLOSURE_DIR)/repair.log | cut -c1-200 | tail -n 20
 	! grep -m 5 -A 2 'violation type' $(PNR_REPORTS)/6_closure_drc.rpt
 
 # FINAL FILES AND GDS
