@@ -49,3 +49,4 @@ h03,1.1 RTL at 1 GHz (67486 cells),hand-off views on r15,80.6,0,15.0,,,,,eight s
 c01,1.1 RTL at 1 GHz (67486 cells),.ci/run on a clean clone of fd89c08,,,,,,,,12 passed and 0 failed with HOME unset in 42 minutes beside the release runs
 s14,1.1 RTL at 1 GHz (67486 cells),sign-off 850 MHz (make signoff; release),180.4,0,13.5,none over physical,0,12670.9,60.2,SIGNOFF PASS (31) with --release from a clean checkout of 2336cf8; own checks pass
 s15,1.1 RTL at 1 GHz (67486 cells),sign-off 1 GHz (make signoff; release),87.2,0,13.5,none over physical,0,12670.9,60.2,SIGNOFF PASS (31) with --release from a clean checkout of 2336cf8: release 2.0
+v02,1.1 RTL at 1 GHz (67486 cells),coverage and mutants at both grades with the register crossing bench,,,,,,,,extra bench rpl_reg_crossing_tb meets the register port at all 10 tenths of the core_clk cycle at 1 GHz; 29 of 30 and 19 of 20

@@ -100,6 +100,22 @@ files = [
 inc = ["tb"]
 plusargs = ["+laps=2"]
 
+# Register accesses, SA inits and counter reads against live traffic, with reg_clk a few tens
+# of picoseconds off 5.0 ns or jittered about it. At 1 GHz the main bench's reg_clk is exactly
+# five core_clk periods and meets the crossings at one phase; this bench fails unless every
+# tenth of the core_clk cycle is seen at the request and the acknowledge synchronisers.
+[[extra_bench]]
+top = "rpl_reg_crossing_tb"
+files = [
+  "model/rpl_model_pkg.sv",
+  "tb/rpl_bench_if.sv",
+  "tb/rpl_backdoor_pkg.sv",
+  "tb/rpl_bench_pkg.sv",
+  "tests/bench/rpl_reg_crossing_tb.sv",
+]
+inc = ["tb"]
+plusargs = ["+reg_period_ns=5.038 +seed=1", "+reg_period_ns=5.0 +reg_jitter_ps=100 +seed=2"]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
