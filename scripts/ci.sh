@@ -1,53 +1,91 @@
 #!/bin/bash
-# Each step is a make target; a step that fails prints the end of its log, and the
-# later steps that need its results are still tried, so one run shows every miss.
+# Each step is a make target with its own log. The function checks and the flow through placement
+# run side by side, each group in order, and a group goes on past a failed step, so one run shows
+# every miss. The end of each failed step's log is printed once both groups are done.
 set -u
 cd "$(dirname "$0")/.."
 
 log_dir=build/ci
 mkdir -p "$log_dir"
-passed=0
-failed=0
-failed_steps=""
+rm -f "$log_dir"/*.log "$log_dir"/results.*
+run_start=$SECONDS
 
 step() {
-  local name=$1
-  shift
+  local group=$1
+  local name=$2
+  shift 2
   local start=$SECONDS
   echo "== $name: $*"
   if "$@" > "$log_dir/$name.log" 2>&1; then
-    passed=$((passed + 1))
+    echo "PASS $name $((SECONDS - start))" >> "$log_dir/results.$group"
     echo "   PASS $name ($((SECONDS - start)) s)"
   else
-    failed=$((failed + 1))
-    failed_steps="$failed_steps $name"
-    echo "   FAIL $name ($((SECONDS - start)) s); end of $log_dir/$name.log:"
-    tail -n 25 "$log_dir/$name.log" | sed 's/^/   | /'
+    echo "FAIL $name $((SECONDS - start))" >> "$log_dir/results.$group"
+    echo "   FAIL $name ($((SECONDS - start)) s)"
   fi
 }
 
-# FUNCTION
-# The 1 GHz grade's design description may differ from the 850 MHz one in the core_clk period alone.
-step grades    /usr/bin/python3 scripts/check_design_grades.py design.json design_1ghz.json
-step platform  make platform
-step function  make function
-step xcheck    make xcheck
-step formal    make formal
-step whitebox  make whitebox
+# CORES
+# The sign-off command's jobs in the function group and the flow's 8 threads share 15 cores.
+function_cores=7
+flow_cores=8
 
-# FLOW THROUGH GLOBAL PLACEMENT
-step synth     make synth
-step place     make place
-step floorplan make pnr-check
+# PLATFORM
+# The trimmed platform is a prerequisite of synthesis and equivalence, so it is made once, alone.
+step platform platform make platform
 
-# EQUIVALENCE AND CONSTRAINTS ON THE PLACED DESIGN
-step equiv     make equiv-placed
-step early     make early
+# FUNCTION AND EQUIVALENCE
+function_group() {
+  # The 1 GHz grade's design description may differ from the 850 MHz one in the core_clk period alone.
+  step function grades   /usr/bin/python3 scripts/check_design_grades.py design.json design_1ghz.json
+  step function function make function SIGNOFF_CORES=$function_cores
+  step function xcheck   make xcheck
+  step function formal   make formal
+  step function whitebox make whitebox
 
-# RELEASE 1.0
-# The 1.1 rebuild adds a sign-off extraction of 12 to 17 minutes and is left to make release-1.1.
-step release   make release-1.0
+  # Equivalence of the placed netlist waits for placement, and then runs beside the early sign-off
+  # run, which is the longest step of the flow group.
+  while ! grep -q ' floorplan ' "$log_dir/results.flow" 2> /dev/null && kill -0 $flow_pid 2> /dev/null; do
+    sleep 10
+  done
+  step function equiv make equiv-placed
+
+  # The port check and the spare count, each seen to fail on a spoilt copy of the placed database.
+  step function probes make check-probes
+}
+
+# FLOW THROUGH GLOBAL PLACEMENT AND EARLY SIGN-OFF
+flow_group() {
+  step flow synth     make synth
+  step flow place     make place
+  step flow floorplan make pnr-check
+  step flow early     make early SIGNOFF_CORES=$flow_cores
+}
+
+flow_group &
+flow_pid=$!
+function_group &
+function_pid=$!
+wait $function_pid
+wait $flow_pid
+
+# SUMMARY
+# A step without a result line counts as failed.
+passed=0
+failed=0
+failed_steps=""
+for name in platform grades function xcheck formal whitebox synth place floorplan equiv probes early; do
+  result=$(grep -h "^[A-Z]* $name " "$log_dir"/results.* 2> /dev/null | tail -n 1)
+  if [ "${result%% *}" = PASS ]; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    failed_steps="$failed_steps $name"
+    echo "== end of $log_dir/$name.log:"
+    tail -n 25 "$log_dir/$name.log" 2> /dev/null | sed 's/^/   | /'
+  fi
+done
 
 [ -n "$failed_steps" ] && echo "failed:$failed_steps"
-echo "$passed passed, $failed failed"
+echo "$passed passed, $failed failed in $((SECONDS - run_start)) s"
 [ "$failed" -eq 0 ]
