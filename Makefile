@@ -131,7 +131,8 @@ SPARE_LEFS = $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef)
 spare-check: $(LAYOUT_DIR)/final.def
 	mkdir -p $(CHECKS_DIR)
 	/usr/bin/python3 scripts/check_spares.py --def $(LAYOUT_DIR)/final.def --plan $(PNR_DIR)/spares.tsv \
-	  --lef $(SPARE_LEFS) > $(CHECKS_DIR)/spares.log 2>&1; status=$$?; cat $(CHECKS_DIR)/spares.log; exit $$status
+	  --settings flow/config.mk --lef $(SPARE_LEFS) > $(CHECKS_DIR)/spares.log 2>&1; status=$$?; \
+	  cat $(CHECKS_DIR)/spares.log; exit $$status
 
 # The spare check seen to fail on two spoilt copies of the final DEF: one spare removed, and one
 # spare's output joined to logic.
@@ -141,7 +142,7 @@ spare-check-probes: $(LAYOUT_DIR)/final.def
 	  /usr/bin/python3 tests/layout/spoil_def.py $(LAYOUT_DIR)/final.def $(CHECKS_DIR)/final_$$spoil.def $$spoil \
 	    spare_07_nand2x1_1 || exit 1; \
 	  if /usr/bin/python3 scripts/check_spares.py --def $(CHECKS_DIR)/final_$$spoil.def --plan $(PNR_DIR)/spares.tsv \
-	      --lef $(SPARE_LEFS) > $(CHECKS_DIR)/spares_$$spoil.log 2>&1; then \
+	      --settings flow/config.mk --lef $(SPARE_LEFS) > $(CHECKS_DIR)/spares_$$spoil.log 2>&1; then \
 	    echo "Spare check passed a layout with a spare's $$spoil: MISSED"; exit 1; \
 	  fi; \
 	  grep -H '^FAIL' $(CHECKS_DIR)/spares_$$spoil.log; \

@@ -29,6 +29,19 @@ def read_lef_pins(paths):
     return directions
 
 
+def read_settings(path):
+    """The SPARE_ lists of the flow settings, continuation lines joined."""
+    text = pathlib.Path(path).read_text().replace("\\\n", " ")
+    settings = {}
+    for name, value in re.findall(r"^export\s+(SPARE_\w+)\s*=\s*(.*)$", text, re.M):
+        settings[name] = value.split()
+    for name in ("SPARE_CELL_SUFFIX", "SPARE_TIES", "SPARE_GATES", "SPARE_HOLD_CELLS", "SPARE_FLOPS",
+                 "SPARE_REG_CLK_FLOPS"):
+        if not settings.get(name):
+            sys.exit("FAIL %s is not in %s" % (name, path))
+    return settings
+
+
 def read_def(path):
     text = pathlib.Path(path).read_text()
     components = {}
@@ -71,6 +84,7 @@ def main():
     parser.add_argument("--scan-enable", default="scan_en")
     parser.add_argument("--separate-chain", type=int, default=15)
     parser.add_argument("--separate-clock", default="reg_clk")
+    parser.add_argument("--settings", required=True, help="the flow settings that name each cluster's cells")
     args = parser.parse_args()
 
     directions = read_lef_pins(args.lef)
@@ -165,12 +179,18 @@ def main():
     clusters = collections.defaultdict(list)
     for name, master, x, y, orient, cluster, kind, clock in plan:
         clusters[cluster].append((name, master, int(x), int(y), kind, clock))
-    contents = collections.Counter(tuple(sorted(cell[1] for cell in cells if cell[4] != "reg_flop"))
-                                   for cells in clusters.values())
-    usual = contents.most_common(1)[0][0]
+    settings = read_settings(args.settings)
+    suffix = settings["SPARE_CELL_SUFFIX"][0]
+    usual = sorted(name + suffix for key in ("SPARE_TIES", "SPARE_GATES", "SPARE_HOLD_CELLS", "SPARE_FLOPS")
+                   for name in settings[key])
+    register = sorted(name + suffix for name in settings["SPARE_REG_CLK_FLOPS"])
     for cluster, cells in clusters.items():
-        if tuple(sorted(cell[1] for cell in cells if cell[4] != "reg_flop")) != usual:
-            faults.append("%s holds other cells than the other clusters" % cluster)
+        if sorted(cell[1] for cell in cells if cell[4] != "reg_flop") != usual:
+            faults.append("%s does not hold the cells of the settings" % cluster)
+        if sorted(cell[1] for cell in cells if cell[4] == "reg_flop") not in ([], register):
+            faults.append("%s holds other reg_clk flops than the settings" % cluster)
+    if not any(cell[4] == "reg_flop" for cells in clusters.values() for cell in cells):
+        faults.append("no cluster holds reg_clk flops")
     for cluster, cells in clusters.items():
         ties = {kind_name: name for name, master, x, y, kind, clock in cells if kind == "tie"
                 for kind_name in [master.split("x")[0]]}
