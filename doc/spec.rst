@@ -910,7 +910,10 @@ region (x0 y0 x1 y1, um)    units placed there in 2.0
 
 A point takes the nearest pair of rows within 10 um where both halves of the
 cluster fit clear of the keep-out and of the taps. A point with no such place
-is dropped. The first 2.1 floorplan gave 35 clusters.
+is dropped. The cluster keep-out also covers the avoided region and 5 um at
+each mouth of a channel, where the window buses fan out into the band. The
+2.1 floorplan (r17) gives 34 clusters, two of them in the register port's
+region.
 
 Reach and pitch
 ~~~~~~~~~~~~~~~
@@ -938,7 +941,8 @@ grid pitch                          40 um
 Routing is Manhattan, and on a square grid of pitch P the point farthest from
 every cluster is a square's centre, P away. The pitch is therefore set to the
 round-trip reach. A fix into one of the tighter paths (the commit loop and the
-lane decode, down to +87 ps) needs a closer cluster or a BUFx4 (1.3 kohm) as
+lane decode, +87 ps in 2.0 and +68.4 ps in 2.1, s17) needs a closer cluster
+or a BUFx4 (1.3 kohm) as
 the spare. The macro channels are outside the grid's coverage. Logic there can
 be fixed from the cluster at the channel mouth with the one-way reach, or with
 a BUFx4.
@@ -948,6 +952,11 @@ Hold cells
 
 A new path through one spare gate has a hold slack at FF of 8.2 - 1.05 dB ps,
 where dB is how much later the capture leaf is clocked than the launch leaf.
+That takes the slowest clock to output of the flops (30.0 ps). With the
+fastest (26.7 ps) every padding below grows by 3.3 ps, and the worst leaf pair
+within 40 um then needs 28.2 ps, an HB4xp67 rather than an HB3xp67. A
+cluster's one HB4xp67 then covers either that pair or a macro input, and the
+other takes a hold cell from a neighbouring cluster.
 Leaf pairs whose registers lie within 40 um of each other differ by 2.4 ps at
 the median and 20.3 ps at worst (26.4 ps across the die). Padding is to the
 12 ps hold aim, and a macro input asks for 50 ps of hold. Each cluster holds
@@ -972,8 +981,9 @@ Spare flops
 
 The spare flops are clocked from the ``core_clk`` port net before the tree is
 built, and the tree takes them as sinks of its root branch. The register port's
-spares hang on ``reg_clk`` in the same way. Each spare flop is a scan group of
-its own, and the stitch takes it into whichever chain passes by. The
+spares hang on ``reg_clk`` in the same way. Each spare flop joins the clock
+branch of the nearest flop of its domain for the scan order, so the stitch
+takes it in where the chain passes by. The
 ``core_clk`` spares join chains 0 to 14, and the ``reg_clk`` spares chain 15.
 The hold at every spare scan input is reported at the tree stage and must not
 be negative. After a metal-only change a spare flop can be moved by metal to a
@@ -983,10 +993,10 @@ The main chain length is the number of ``core_clk`` scan flops over 15. The
 2.1 figures below assume that synthesis gives the 2.0 count.
 
 ============================================ ============ =================
-chains                                       2.0 (r15)    2.1, 35 clusters
+chains                                       2.0 (r15)    2.1 (r17)
 ============================================ ============ =================
-``core_clk`` scan flops in chains 0 to 14    11,646       11,716
-main chain length                            776 to 777   781 to 782
+``core_clk`` scan flops in chains 0 to 14    11,646       11,714
+main chain length                            776 to 777   780 to 781
 chain 15 (``reg_clk``)                       65           69
 ============================================ ============ =================
 
@@ -1000,8 +1010,10 @@ is therefore fixed (design review, item J1).
 * Gates, ties and hold cells are protected when they are placed, with their
   nets.
 * The spare flops are stitched like any flop and protected after the stitch
-  at the tree stage and its hold repair. A protected flop could take no scan
-  or clock connection, and hold repair pads in front of no protected cell.
+  at the tree stage and its hold repair. A protected flop takes no scan or
+  clock connection. Hold repair is done before the protection so that it can
+  pad the spare scan inputs whether or not the repair pads in front of a
+  protected cell.
 
 The spare count checks every planned spare by name, cell and place. It runs
 after global placement, each stitch, placement repair, the tree and its
@@ -1062,7 +1074,7 @@ function, and F2 stays open as in 2.0.
 Share of the spares
 ~~~~~~~~~~~~~~~~~~~
 
-Recomputed from the per-cluster figures for 35 clusters and the four
+Recomputed from the per-cluster figures for 34 clusters and the four
 ``reg_clk`` flops. Leakage is the mean over input states, because the
 libraries give it per state only. SS gives the most, since it is
 characterised at 100 C.
@@ -1070,12 +1082,12 @@ characterised at 100 C.
 ================================ ============ ============ ======
 item                             spares       2.0 (r15)    share
 ================================ ============ ============ ======
-cells                            1,159        84,061       1.38%
-cell area (um2)                  130.6        12,670.9     1.03%
-leakage of the cells, TT (uW)    1.37         153.6        0.89%
-leakage with the macros, TT (uW) 1.37         2,973        0.05%
-leakage of the cells, SS (uW)    13.3         1,426        0.94%
-``core_clk`` sinks               70           11,670       0.60%
+cells                            1,126        84,061       1.34%
+cell area (um2)                  126.9        12,670.9     1.00%
+leakage of the cells, TT (uW)    1.34         153.6        0.87%
+leakage with the macros, TT (uW) 1.34         2,973        0.05%
+leakage of the cells, SS (uW)    13.0         1,426        0.91%
+``core_clk`` sinks               68           11,670       0.58%
 ``reg_clk`` scan flops           4            65           6.2%
 ================================ ============ ============ ======
 
@@ -1089,16 +1101,19 @@ and fixed before global placement, and its port net is kept (dont_touch) from
 then on (design review, items H1 and J5). The chip then sees the same first
 cell on every input, and hold repair pads after it. Run r14 of release 2.0
 kept the input nets only from global placement on. By then timing-driven
-placement had removed some port buffers, and ``lr7_data[29]`` was left joined
+placement had removed some port buffers: in the databases of r15, three
+inputs (``lr6_data[39]`` and ``lr7_data[29]`` among them) reach their flops
+directly after global placement, and only the hold repair after the tree puts
+a cell in front of them. Kept at that point, ``lr7_data[29]`` stayed joined
 straight to its flop, 27.5 ps short of hold at SS. Marking the buffer and its
 net when the buffer is made prevents that.
 
 The buffer sits beside its pin where the pin faces standard-cell rows. Where
 the pin sits over a macro or a macro channel, it sits in a strip of the first
 three rows past the macro and its 1 um halo, at the pin's x on the north and
-south edges and at the pin's y on the east edge. Every buffer lies within
-12 um of its pin's x (or y) and never inside a channel's x span, which is kept
-for the channel's bus tracks.
+south edges. Every buffer lies within 12 um of its pin's x (or y on the east
+and west edges) and never inside a channel's x span, which is kept for the
+channel's bus tracks.
 
 ======== ========== ====== ===================================================
 edge     place      count  inputs
@@ -1110,7 +1125,7 @@ south    beside     30     ``reg_req``, ``reg_write``, ``reg_addr[15:2]``,
 north    beside     1      ``dsp_ready``
 north    strip      392    ``lrN_valid``, ``lrN_data`` (8 lanes)
 south    strip      15     ``scan_in[14:0]``
-east     strip      1      ``cd_ready``
+east     beside     1      ``cd_ready``
 total               568
 ======== ========== ====== ===================================================
 
