@@ -608,3 +608,245 @@ folder from the right one) and G8, and most figures of the drafts against the
 logs. Not checked in this reading: the sign-off verdicts, slew and capacitance
 on the kept output nets, the hand-off views, and the resolution time of the
 synchronisers at 1 GHz.
+
+Release 2.1 plan
+================
+
+The release request for 2.1 came with five serious faults of its first plan
+already fixed in it. They are kept here with the run or test that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - J1
+     - A spare with an open output is removed by the buffer removal of
+       global placement and by the dead-logic removal after each scan stitch.
+       A protected spare takes no scan, clock or supply connection.
+     - serious
+     - Supplies are joined before protection. Gates, ties and hold cells
+       are protected when they are placed, the spare flops after the tree's
+       stitch and hold repair. A spare count fails every stage from global
+       placement to the final export.
+     - r17 (the count passes at every stage), the probes of the count
+       (``make check-probes``), ``make spare-check``
+   * - J2
+     - The F2 sizing case compared the head's tag against both dispatch
+       queue words without their valid terms. A word keeps its contents
+       after its transfer, and P3 writes the tail word for rejects too, so
+       the compare matches a stale tag and holds the head for ever.
+     - serious
+     - The case in the specification (Floorplan, Spare cells) compares only
+       queued words, with the count and the head pointer as valid terms.
+     - none, paper case only
+   * - J3
+     - The spare reach was set from wire RC alone, about three times too far
+       for an x1 spare, which adds about 1 ps per um at SS.
+     - serious
+     - The reach is taken from the weakest spare's drive into the wire plus
+       the wire's RC, against 140 ps of a joined path's slack: 40 um round
+       trip, which sets the pitch.
+     - ``make spare-check`` on r17: 95% of the logic cells lie within
+       34.7 um of every spare type
+   * - J4
+     - No hold cells among the spares: a fix across two tree leaves or into
+       a macro input could not meet hold with base-layer cells fixed.
+     - serious
+     - Six of the flow's hold cells in every cluster, counted from the 2.0
+       hold figures.
+     - none, sized on paper from s12
+   * - J5
+     - "Beside its pin" is impossible for inputs whose pin sits over a macro
+       row flush with the core edge.
+     - serious
+     - The buffer is placed per edge: in a strip of three rows past the
+       macro at the pin's x, clear of the channels.
+     - the port check at placement, after the route ECO and after the last
+       repair of r17, and its probes
+
+Minor points of the same reading, also in the plan: spare flops without an
+asynchronous reset (the design's resets are synchronous), ``reg_clk`` spares
+on chain 15 near the register port (four, chain 15 at 69 flops in r17), and a
+spare count from global placement on.
+
+Release 2.1 review, before the first full route
+===============================================
+
+One reader who had not written the scripts read the sizing notes, the flow
+changes, the settings and the sign-off help, and the first 2.1 placement,
+with read-only timing sessions of their own and an equivalence run of the
+placed netlist (equivalent). This was before the first full route (r17). The
+reader found the first placement stopped by the new port check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - K1
+     - The port check measured a north lane buffer's depth from the south
+       macro row on the same x (-185.4 um), and failed 527 ports.
+     - serious
+     - The anchor is found by walking in from the pin's edge over the
+       macros and channels that touch it, the same walk for the placement
+       and the check.
+     - r17 (568 inputs pass at placement), probe with buffer and plan
+       moved 20 um
+   * - K2
+     - ``cd_ready`` sits inside the north row's halo line on the east edge,
+       so its buffer was walked across the whole row, 174 um from its pin.
+     - serious
+     - East and west pins search the rows within reach of the pin's y, each
+       row from its own anchor. ``cd_ready`` is now beside its pin.
+     - r17 (``cd_ready`` 2 um from its pin)
+   * - K3
+     - Both new checks compared against plans that the same flow wrote, and
+       neither had a planted fault.
+     - minor
+     - The unread inputs are checked against the list in the settings, the
+       spare check compares every cluster's cells with the others, and both
+       checks were seen to fail on planted faults.
+     - ``make check-probes``, ``make spare-check-probes``
+   * - K4
+     - Spare scan input hold was checked only at the tree stage.
+     - minor
+     - Checked at the tree, the route ECO and the last repair.
+     - r17 (worst +15.9 ps at FF after the ECO, +16.0 ps after the last
+       repair)
+   * - K5
+     - Clusters at the mouths of the channels, where the window buses fan
+       out.
+     - minor
+     - 5 um at each mouth are kept out.
+     - r17 floorplan
+   * - K6
+     - Spare flops as scan groups of their own made the chains tour the
+       clusters (45 of 72 spare scan inputs fed by another spare, 40 um hops).
+     - minor
+     - A spare flop joins the branch of its nearest flop.
+     - r17: 23 of 72, each the second flop of a cluster's pair
+   * - K7
+     - The hold table took the slowest clock to output; with the fastest,
+       the worst leaf pair within 40 um needs 28.2 ps, more than an HB3.
+     - minor
+     - Stated in the specification; the cluster's HB4 covers it.
+     - none, text only
+   * - K8
+     - A stale comment said that input nets stay free.
+     - minor
+     - Corrected.
+     - none
+
+Release 2.1 review, the result
+==============================
+
+A reader who had not worked on the layout read the result before the release
+runs ended: the layout r17 and its logs, the whole 1 GHz sign-off run on the
+development build of r17 (every check passed but ``frozen``, which cannot run
+there), the own checks, the records and the drafts of the documents, with
+scripts of the reader's own on copies of the outputs. No layout session was
+run, and the 850 MHz sign-off had not run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - L1
+     - The record still held the 2.0 figures. At 1 GHz the setup slack of
+       +68.4 ps lies 18.8 ps below the recorded +87.2 ps, 1.2 ps inside the
+       record's 2% of the period, and 850 MHz had not run on 2.1.
+     - serious
+     - The release runs pass the record check against the 2.0 figures (the
+       850 MHz setup slack is +198.9 ps against +180.4 ps). The records are
+       renewed on the 2.1 layout in runs of their own after the release
+       runs.
+     - s16, s17, s18, s19
+   * - L2
+     - The congestion growth was put wholly in the band's west part; the
+       2.0 hot spot grew too, and two clusters sit in the worst overflow.
+     - minor
+     - The record says so. Routing closed with no marker.
+     - r17
+   * - L3
+     - The documents gave +87 ps as the tightest paths that a spare fix can
+       join; in 2.1 they are +68.4 and +69.5 ps (lane 2's decode), 15 um
+       from a cluster.
+     - minor
+     - Corrected in the specification and the README.
+     - s17
+   * - L4
+     - r17 gave the fast-corner hold before the last repair, counted cells
+       two ways without saying so, and left the spare hold cells out of the
+       hold cell count; two spare scan hops run between clusters.
+     - minor
+     - The record states each count's basis and the figure after the
+       repair (+14.5 ps, s17).
+     - r17, s17
+   * - L5
+     - Power without the spares was not reported, and the integration notes
+       put the spares' cost at leakage alone.
+     - minor
+     - From sign-off's power by instance: 0.088 mW, nearly all in the 72
+       spare flops' clock pins.
+     - s17 (power by instance)
+   * - L6
+     - The spare check judged the clusters only against the flow's own plan,
+       so a cell type dropped from every cluster would pass.
+     - minor
+     - The check compares every cluster with the settings' cell lists and
+       fails when no cluster holds ``reg_clk`` flops; seen to fail with one
+       NAND2x1 dropped from the settings. A missing whole cluster is still
+       judged only against the plan.
+     - ``make spare-check``, r17
+   * - L7
+     - The hold answer used a cluster's one HB4xp67 twice.
+     - minor
+     - The specification says a second such path takes a neighbour's.
+     - none, text only
+   * - L8
+     - Spare flops have only QN and a free-running clock, so a held bit
+       needs a mux, and a four-bit gated change spans two or three clusters.
+     - minor
+     - Stated in the integration notes; the sizing does not count it.
+     - none
+   * - L9
+     - One tie drives about 60 inputs, and the spares and tie nets are
+       protected; cutting one input without opening the others, and lifting
+       the protection, were not tried.
+     - minor
+     - Stated in the integration notes.
+     - none
+   * - L10
+     - The clock skew rose from 37 to 47 ps, and the worst path captures on
+       a leaf shared with a spare flop.
+     - note
+     - Most of the rise is in two gated pre-check subtrees (46.4 ps without
+       the spare flops). Every check passes.
+     - r17, s17
+   * - L11
+     - The spare plan reached the specification in the same commit as the
+       scripts, not before them, and r17 was built from an uncommitted tree.
+     - note
+     - True. The clean rebuild of the committed flow gives r17's DEF byte for
+       byte.
+     - s16 (layout digest)
+   * - L12
+     - The F2 sizing case uses 2.0's timing, and its route crosses the
+       congested band.
+     - note
+     - None: the case shows that the grid cannot carry F2 anyway.
+     - none

@@ -4,19 +4,132 @@ rpl_engine integration notes
 
 ``rpl_engine`` is the inbound IPsec ESP anti-replay and commit engine of one
 200 Gb/s port. It is a hard block on ASAP7 with the metal stack cut to M7, laid
-out flat with 22 SRAM macros and 84,061 placed cells (release 2.0),
+out flat with 22 SRAM macros and 83,704 placed cells (release 2.1),
 286.038 um wide and 230.040 um tall. The chip carries four of them. What the block does at its
 ports is specified in the *rpl_engine interface* document, and these notes
 cover what the chip needs to place, connect, time, clock, test and supply it.
 
-Every figure below names the run that it comes from. Release 2.0 is a new
-layout of the 1.1 function (r15), closed at the 1 GHz speed grade, recorded
-at both grades (s13 at 850 MHz, s12 at 1 GHz) and signed off with the release
-bars from a clean checkout (s14 at 850 MHz, s15 at 1 GHz). The section
-Release 2.0 gives its figures. The sections after the Release 1.1 section
+Every figure below names the run that it comes from. Release 2.1 (r17) adds
+spare cells and kept input buffers to a new layout of the 2.0 function and is
+signed off with the release bars from a clean checkout at both grades (s16 at
+850 MHz, s17 at 1 GHz); the section Release 2.1 gives its figures. Release 2.0
+is a new layout of the 1.1 function (r15), closed at the 1 GHz speed grade,
+recorded at both grades (s13 at 850 MHz, s12 at 1 GHz) and signed off with
+the release bars from a clean checkout (s14 at 850 MHz, s15 at 1 GHz). The
+section Release 2.0 gives its figures. The sections after the Release 1.1 section
 describe the views, modes, extraction and constraints, which 2.0 keeps; their
 figures are release 1.0's (r11, s04, h01) or 1.1's (e01, s06, h02), as each
 table names.
+
+Release 2.1
+===========
+
+Release 2.1 is the base-layer revision that makes the block ready for
+metal-only changes after the chip's base-layer freeze. It keeps the 2.0
+function (ID 0x52504C02), the ports, pin shapes, pin order and outline, both
+grades and their constraints. Place and route are new (r17); the macro places,
+the grid and its feed points are 2.0's.
+
+Spare cells
+-----------
+
+The layout holds 34 clusters of spare cells, 1,126 cells in all, on a 40 um
+grid over the standard-cell area and twice as dense beside the commit head,
+the ROB head, the lane ingress, the pre-check and dispatch queue and the
+register port. The specification (Floorplan, Spare cells) derives the set,
+the pitch and the hold cells.
+
+====================  ====================================================  ========
+group                 cells (all ``_ASAP7_75t_L``)                          per
+                                                                            cluster
+====================  ====================================================  ========
+ties                  TIELOx1 (drives every spare input), TIEHIx1           2
+gates                 NAND2x1 2, NAND3x1, NOR2x1 2, NOR3x1, AND2x2 2,       23
+                      AND3x1, OR2x2 2, OR3x1, AOI21x1, OAI21x1,
+                      AOI22x1, OAI22x1, XOR2x2, XNOR2x2, INVx2 2,
+                      INVx4, BUFx2, BUFx4
+hold cells            HB1xp67 2, HB2xp67 2, HB3xp67, HB4xp67                6
+scan flops            SDFHx1 2 on ``core_clk``; two more on ``reg_clk`` in  2
+                      the register port's two clusters
+====================  ====================================================  ========
+
+Every spare is named ``spare_NN_TYPE_K`` (flops ``spare_NN_flop_K`` and
+``spare_NN_reg_flop_K``), fixed in place and protected, with its inputs on the
+cluster's low tie ``spare_NN_low`` and its outputs open. ``build/pnr/spares.tsv``
+lists each with its cell, place and clock. A metal-only change uses a spare by
+cutting its inputs from the tie net and wiring them and its output to the
+logic on metal. The spare flops are clocked from the root branch of their
+clock's tree, sit in the scan chains (chains 0 to 14, chain 15 for
+``reg_clk``) with SE on ``scan_en`` and D on the tie. A fix that uses one as a
+register wires its D through a spare gate, which makes the synchronous reset,
+and may move its clock to a nearby leaf by metal. Its scan connection stays,
+so the chains keep their length. Two limits follow from the cells. A spare
+flop has only the inverted output (QN) and a free-running clock, so a bit
+that must hold its value takes a spare AOI22 or OAI22 as a hold mux in front
+of D; a cluster has two flops and one of each, so a gated change of four bits
+spans two or three clusters. The cluster's low tie drives about 60 inputs on
+one routed net, and a fix cuts its spare's inputs from that net; the spares
+and the tie nets are protected in the database, so the ECO lifts that
+protection first. Neither step was tried on the layout. 95% of the logic cells lie within 35 um of
+a spare of each type (r17); the macro channels are outside the grid, and the
+farthest cell is 108 um from a cluster.
+
+Input buffers
+-------------
+
+Every input that drives logic now reaches exactly one BUFx2_ASAP7_75t_L first,
+568 inputs in all, so the chip's timing model sees the same first cell on
+every input. The buffers are fixed before global placement and kept: beside
+the pin on the west edge, on the south edge west of the macro rows, for
+``dsp_ready`` and for ``cd_ready``, and in a strip of three rows past the
+macros at the pin's x for the 392 lane inputs and 15 scan inputs. Hold cells
+follow the buffer where a path needs them. ``core_clk`` and ``reg_clk`` go to
+the tree unbuffered, and the 25 unread inputs (``reg_addr[1:0]``,
+``reg_wdata[31:9]``) drive nothing. Outputs are as in 2.0: each output port
+is driven by its own buffer, or a tie for the reserved ``cd_data`` bits.
+
+Figures
+-------
+
+==============================  ====================  ====================
+Item                            Release 2.1 (r17)     without the spares
+==============================  ====================  ====================
+Placed cells                    83,704 (s17)          82,578
+Cell area                       12,781.4 um2 (s17)    12,654.5 um2
+Utilisation                     60.4% of the core     60.2%
+Hold cells                      3,115 (2,971 in 2.0)  3,115
+SLVT share                      1.6%                  1.6%
+Clock tree cells                1,762
+Scan chains                     16                    16
+==============================  ====================  ====================
+
+Chains 0 to 14 hold 780 or 781 flops each and chain 15 holds 69, the spare
+flops included.
+
+Timing, power and IR at each grade, from sign-off's own extraction:
+
+=====================  ==========================  ==========================
+Figure                 850 MHz (s16)               1 GHz (s17)
+=====================  ==========================  ==========================
+setup, func, SS        +198.9 ps                   +68.4 ps
+hold, func, FF         +14.5 ps                    +14.5 ps
+setup, shift, SS       +367.6 ps                   +191.6 ps
+power                  122.7 mW                    143.7 mW
+of it in the macros    110.5 mW (estimate)         129.5 mW (estimate)
+IR drop, worst rail    1.59% (11.1 mV)             1.86% (13.0 mV)
+clock latency, SS      317 ps                      317 ps
+clock skew, slew       47 ps, 35 ps                47 ps, 35 ps
+=====================  ==========================  ==========================
+
+``make handoff`` writes the views of the 2.1 layout in the same form as
+2.0's, but they were not built and checked for this release (no ``make
+handoff-check`` or ``handoff-readback`` run on 2.1); the port figures in the
+later sections are 2.0's or earlier.
+
+The power figures include the spares. In the 1 GHz power run the spare cells
+draw 0.088 mW: 0.087 mW in the clock pins of the 72 spare flops and 1.2 uW of
+leakage, so the block without them would draw about 143.6 mW. The tree
+buffers that drive the spare flops are not separated.
 
 Release 2.0
 ===========

@@ -52,3 +52,9 @@ s15,1.1 RTL at 1 GHz (67486 cells),sign-off 1 GHz (make signoff; release),87.2,0
 v02,1.1 RTL at 1 GHz (67486 cells),coverage and mutants at both grades with the register crossing bench,,,,,,,,extra bench rpl_reg_crossing_tb meets the register port at all 10 tenths of the core_clk cycle at 1 GHz; 29 of 30 and 19 of 20
 r18,1.0 1.1 and 2.0 RTL,release rebuilds (make releases),,,,,0,,,2.0 rebuilt from the tree of 8ea51c5 to DEF ff324e1d and GDS 2c0c48e9; 1.0 and 1.1 equal as r16
 r17,1.1 RTL at 1 GHz (67486 cells),route with spares and kept input buffers,68.4,0,14.5,2903 edges over adjusted capacity; none over physical,0,12776.2,59.9,34 spare clusters (1126 spares) and 568 kept input buffers; last repair adds 5 cells; own checks pass
+c02,1.1 RTL at 1 GHz (67486 cells),.ci/run on a clean clone of 32792a7,,,,,,,,12 passed and 0 failed with HOME unset in 13 minutes beside a whole sign-off run
+s16,1.1 RTL at 1 GHz (67486 cells),sign-off 850 MHz (make signoff; release),198.9,0,14.5,none over physical,0,12781.4,60.4,SIGNOFF PASS (31) with --release from a clean checkout of de261d2; own checks pass: release 2.1
+s17,1.1 RTL at 1 GHz (67486 cells),sign-off 1 GHz (make signoff; release),68.4,0,14.5,none over physical,0,12781.4,60.4,SIGNOFF PASS (31) with --release from a clean checkout of de261d2: release 2.1
+s18,1.1 RTL at 1 GHz (67486 cells),record 1 GHz (six checks),68.4,0,14.5,,,12781.4,60.4,record renewed on r17 after the release runs
+s19,1.1 RTL at 1 GHz (67486 cells),record 850 MHz (six checks),198.9,0,14.5,,,12781.4,60.4,record renewed on r17 after the release runs
+r19,1.0 1.1 and 2.0 RTL,make releases in the 2.1 release checkout,,,,,0,,,1.0 1.1 and 2.0 equal to their digests
