@@ -58,3 +58,4 @@ s17,1.1 RTL at 1 GHz (67486 cells),sign-off 1 GHz (make signoff; release),68.4,0
 s18,1.1 RTL at 1 GHz (67486 cells),record 1 GHz (six checks),68.4,0,14.5,,,12781.4,60.4,record renewed on r17 after the release runs
 s19,1.1 RTL at 1 GHz (67486 cells),record 850 MHz (six checks),198.9,0,14.5,,,12781.4,60.4,record renewed on r17 after the release runs
 r19,1.0 1.1 and 2.0 RTL,make releases in the 2.1 release checkout,,,,,0,,,1.0 1.1 and 2.0 equal to their digests
+d03,1.1 RTL at 1 GHz (67486 cells),DRC draws on r17,,,,,0,,,default draw (s16 and s17) and seed 5 clean; 207 of 696 windows (29.7%) with a verdict
