@@ -11,7 +11,7 @@ include releases/releases.mk
 all: layout
 
 SIGNOFF_CONFIG := signoff/rpl_engine.toml
-SIGNOFF_BLOCK  := signoff/block.toml
+SIGNOFF_BLOCK  := signoff/common.toml
 SIGNOFF_OUT    := $(BUILD)/signoff
 SIGNOFF_CORES  ?= 8
 
@@ -299,3 +299,50 @@ clean:
 	  $(BUILD)/release-2.0
 
 FORCE:
+
+# RELEASE 2.2
+# A metal-only change on the rebuilt 2.1 layout. The RTL, bench and model stay as in 2.1; the
+# changes of 2.2 are patches in eco/, applied to a copy in build/eco/src. The patched RTL is
+# synthesised again for the equivalence checks, and the change itself is a scripted stage on the
+# 2.1 database (tools/eco.mk), which starts only when the rebuilt 2.1 layout equals its digests.
+ECO_DIR       := $(BUILD)/eco
+ECO_SRC       := $(ECO_DIR)/src
+ECO_SRC_OK    := $(ECO_SRC).ok
+ECO_PATCHES   := $(sort $(wildcard eco/*.patch))
+ECO_COPIED    := rtl tb model tests/bench
+ECO_RTL_FILES  = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_NETLIST   := $(ECO_SYNTH_DIR)/$(DESIGN).v
+ECO_LAYOUT    := $(ECO_DIR)/pnr
+ECO_CONFIGS   := signoff/rpl_engine_eco.toml signoff/rpl_engine_eco_1ghz.toml
+
+.PHONY: eco-src eco-synth eco-function eco-bench eco-equiv-final
+
+eco-src: $(ECO_SRC_OK)
+
+$(ECO_SRC_OK): $(ECO_PATCHES) $(shell find $(ECO_COPIED) -type f 2> /dev/null)
+	rm -rf $(ECO_SRC) $@
+	mkdir -p $(ECO_SRC)/tests
+	cp -r rtl tb model $(ECO_SRC)/
+	cp -r tests/bench $(ECO_SRC)/tests/
+	for patch in $(ECO_PATCHES); do \
+	  patch -p1 -s -F0 -N --no-backup-if-mismatch -r - -d $(ECO_SRC) < $$patch || { echo "eco-src: $$patch does not apply"; exit 1; }; \
+	done
+	touch $@
+
+eco-synth: $(ECO_NETLIST)
+
+$(ECO_NETLIST): $(ECO_SRC_OK) $(FUNC_SDC) $(PLATFORM_OK)
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES='$(ECO_RTL_FILES)'
+
+# The bench, coverage and mutants of both grades on the patched copy.
+eco-bench: $(ECO_SRC_OK)
+	signoff run signoff/rpl_engine_eco.toml --only lock,design,bench --out $(SIGNOFF_OUT)/eco_bench -j $(SIGNOFF_CORES)
+
+eco-function: $(ECO_SRC_OK)
+	status=0; \
+	for config in $(ECO_CONFIGS); do \
+	  signoff run $$config --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function_$$(basename $$config .toml) \
+	    -j $(SIGNOFF_CORES) || status=1; \
+	done; \
+	exit $$status

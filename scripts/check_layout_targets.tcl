@@ -6,7 +6,7 @@ proc setting {name default} {
 
 set final_def [setting FINAL_DEF build/pnr/final.def]
 set platform [setting PLATFORM_DIR build/platform/asap7_m7]
-set config_file [setting SIGNOFF_CONFIG signoff/block.toml]
+set config_file [setting SIGNOFF_CONFIG signoff/common.toml]
 set failures 0
 
 proc verdict {ok item detail} {

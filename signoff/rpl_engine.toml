@@ -1,4 +1,4 @@
-include = ["signoff/rpl_engine.limits.toml", "signoff/block.toml"]
+include = ["signoff/rpl_engine.limits.toml", "signoff/common.toml", "signoff/block.toml"]
 design = "design.json"
 
 # MODES

@@ -1,4 +1,4 @@
-include = ["signoff/rpl_engine_1ghz.limits.toml", "signoff/block.toml"]
+include = ["signoff/rpl_engine_1ghz.limits.toml", "signoff/common.toml", "signoff/block.toml"]
 
 # The bench and the workload run with core_clk at 1.000 ns.
 design = "design_1ghz.json"

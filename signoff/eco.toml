@@ -1,0 +1,77 @@
+# Settings of the release 2.2 configurations: the metal-only change on the rebuilt 2.1 layout.
+# 'make eco-src' writes the patched copy of the RTL, bench and model into build/eco/src, the
+# patched RTL is synthesised again into build/eco/synth, and 'make eco' writes the changed layout
+# into build/eco/pnr.
+
+# An intermediate layout is judged with -D layout=FOLDER.
+[vars]
+layout = "build/eco/pnr"
+
+[files]
+synth = "build/eco/synth/rpl_engine.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
+
+# EXTRA BENCH
+# The two extra benches of release 2.1 (see its settings), on the patched copy.
+[[extra_bench]]
+top = "rpl_rob_retire_tb"
+files = [
+  "build/eco/src/model/rpl_model_pkg.sv",
+  "build/eco/src/tb/rpl_bench_if.sv",
+  "build/eco/src/tb/rpl_backdoor_pkg.sv",
+  "build/eco/src/tb/rpl_bench_pkg.sv",
+  "build/eco/src/tests/bench/rpl_rob_retire_tb.sv",
+]
+inc = ["build/eco/src/tb"]
+plusargs = ["+laps=2"]
+
+[[extra_bench]]
+top = "rpl_reg_crossing_tb"
+files = [
+  "build/eco/src/model/rpl_model_pkg.sv",
+  "build/eco/src/tb/rpl_bench_if.sv",
+  "build/eco/src/tb/rpl_backdoor_pkg.sv",
+  "build/eco/src/tb/rpl_bench_pkg.sv",
+  "build/eco/src/tests/bench/rpl_reg_crossing_tb.sv",
+]
+inc = ["build/eco/src/tb"]
+plusargs = ["+reg_period_ns=5.038 +seed=1", "+reg_period_ns=5.0 +reg_jitter_ps=100 +seed=2"]
+
+# FROZEN
+# Release 2.2 changes metal and vias alone: the cells of the rebuilt 2.1 layout stay in their
+# places, fill too, and the chip's floorplan keeps the outline, pins and pin order.
+# 'make eco-start' rebuilds that layout and checks it against the 2.1 digests.
+[frozen]
+start = "build/pnr/final.def"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
+reason = "Release 2.2 is a metal-only change of release 2.1: only spare cells are rewired, and only metal and vias change."
+
+# PLANTED FAULTS
+# As for release 2.1, on the changed layout. The commands keep make off the layout files.
+[[fault]]
+name = "wide_m7_straps"
+build = "/usr/bin/python3 tests/faults/widen_m7_straps.py build/eco/pnr/final.def"
+needs = ["build/eco/pnr/final.def"]
+command = "make -o build/eco/pnr/final.def -o build/eco/pnr/final.gds eco-layout-targets"
+says = "FAIL tracks M7"
+
+[[fault]]
+name = "m8_strap"
+build = "$PYTHON_EXE tests/faults/add_m8_strap.py build/eco/pnr/final.gds"
+needs = ["build/eco/pnr/final.gds"]
+command = "make -o build/eco/pnr/final.def -o build/eco/pnr/final.gds eco-gds-layers"
+says = "FAIL gds_layers"
+
+[[fault]]
+name = "open_scan_input"
+build = "/usr/bin/python3 tests/faults/cut_scan_chain.py build/eco/pnr/final.v"
+needs = ["build/eco/pnr/final.v"]
+command = "make -o build/eco/pnr/final.def -o build/eco/pnr/final.gds eco-scan-shift"
+says = "SCAN FAIL"
+
+[[fault]]
+name = "dispatch_count_unreset"
+patch = "tests/faults/dispatch_count_unreset.patch"
+command = "make xcheck"
+says = "unknown value on dsp_valid"
