@@ -315,8 +315,11 @@ ECO_SYNTH_DIR := $(ECO_DIR)/synth
 ECO_NETLIST   := $(ECO_SYNTH_DIR)/$(DESIGN).v
 ECO_LAYOUT    := $(ECO_DIR)/pnr
 ECO_CONFIGS   := signoff/rpl_engine_eco.toml signoff/rpl_engine_eco_1ghz.toml
+LAYOUT_21     := $(PNR_DIR)
 
-.PHONY: eco-src eco-synth eco-function eco-bench eco-equiv-final
+include flow/eco/config.mk
+
+.PHONY: eco-src eco-synth eco-function eco-bench eco-equiv-final eco-plan-equiv eco-route-check
 
 eco-src: $(ECO_SRC_OK)
 
@@ -332,8 +335,11 @@ $(ECO_SRC_OK): $(ECO_PATCHES) $(shell find $(ECO_COPIED) -type f 2> /dev/null)
 
 eco-synth: $(ECO_NETLIST)
 
+# The synthesis of the patched copy runs in a make of its own, whose netlist rule is the flow's.
+ifneq ($(SYNTH_DIR),$(ECO_SYNTH_DIR))
 $(ECO_NETLIST): $(ECO_SRC_OK) $(FUNC_SDC) $(PLATFORM_OK)
 	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES='$(ECO_RTL_FILES)'
+endif
 
 # The bench, coverage and mutants of both grades on the patched copy.
 eco-bench: $(ECO_SRC_OK)
@@ -346,3 +352,22 @@ eco-function: $(ECO_SRC_OK)
 	    -j $(SIGNOFF_CORES) || status=1; \
 	done; \
 	exit $$status
+
+# The plan on the start netlist, checked against the patched RTL before the layout is changed.
+ECO_PLAN := eco/plan.tsv
+
+eco-plan-equiv: $(ECO_SRC_OK) $(ECO_NETLIST) $(ECO_PLAN) scripts/eco_plan.py
+	mkdir -p $(ECO_DIR)/plan
+	/usr/bin/python3 scripts/eco_plan.py apply $(ECO_PLAN) $(LAYOUT_21)/final.v $(ECO_DIR)/plan/planned.v
+	$(MAKE) --no-print-directory -o $(ECO_DIR)/plan/planned.v equiv-run NETLIST=$(ECO_DIR)/plan/planned.v \
+	  RTL_FILES='$(ECO_RTL_FILES)' SYNTH_DIR=$(ECO_SYNTH_DIR) EQ_IGNORED_CELLS='TAPCELL*' EQ_LIBS='$(PLACED_EQ_LIBS)'
+
+include tools/eco.mk
+
+# ROUTE DIFFERENCE
+# The nets that the change routed again, against the 2.1 layout: every other section of the DEF
+# equal, no clock net among them, and the long nets on their layers.
+eco-route-check: $(ECO_LAYOUT)/final.def
+	/usr/bin/python3 scripts/eco_route_diff.py $(LAYOUT_21)/final.def $(ECO_LAYOUT)/final.def \
+	  --touched $(ECO_LAYOUT)/touched_nets.txt --long $(ECO_LAYOUT)/long_nets.txt --layers $(ECO_LONG_LAYERS) \
+	  > $(ECO_LAYOUT)/route_diff.txt; status=$$?; grep -vE '^(net|ok)[[:space:]]' $(ECO_LAYOUT)/route_diff.txt; exit $$status
