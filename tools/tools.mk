@@ -33,20 +33,24 @@ EQ_LIBS   ?= $(SYNTH_LIBS)
 EQ_HINTS  ?= $(SYNTH_DIR)/stages
 EQ_WALL_S ?= 3600
 EQ_IGNORED_CELLS ?=
+# With EQ_GOLDEN, a netlist of the same RTL is the golden side (a changed layout against the
+# synthesis of its RTL): the reference is still written for its boxes, and no hints are given.
+EQ_GOLDEN ?=
+EQ_JOB     = $(if $(EQ_GOLDEN),tools/eqcheck_netlist.job,tools/eqcheck.job)
 EQ_X_FINDINGS := ^(x|undriven|full_case|parallel_case)\>
 
 comma := ,
 space := $(subst ,, )
 yaml_list = $(subst $(space),$(comma)$(space),$(patsubst %,"%",$(strip $(1))))
 
-equiv-run: $(NETLIST) $(SYNTH_DIR)/parameters $(PLATFORM_OK)
+equiv-run: $(NETLIST) $(EQ_GOLDEN) $(SYNTH_DIR)/parameters $(PLATFORM_OK)
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
 	$(GATESYN) ref --top $(DESIGN) $(addprefix --lib ,$(EQ_LIBS)) -G BYPASS_ENTRIES=$(BYPASS_ENTRIES) \
 	  $(addprefix --remove-port ,$(SCAN_OUTPUTS)) --findings $(EQ_DIR)/in/ref.findings \
 	  -o $(EQ_DIR)/in/ref.v $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1 || { tail -n 20 $(EQ_DIR)/ref.log; exit 1; }
 	tclsh tools/remove_outputs.tcl $(NETLIST) $(EQ_DIR)/in/net.v $(DESIGN) $(SCAN_OUTPUTS)
-	cp -r $(EQ_HINTS) $(EQ_DIR)/in/stages
+	$(if $(EQ_GOLDEN),tclsh tools/remove_outputs.tcl $(EQ_GOLDEN) $(EQ_DIR)/in/golden.v $(DESIGN) $(SCAN_OUTPUTS),cp -r $(EQ_HINTS) $(EQ_DIR)/in/stages)
 	grep -E '$(EQ_X_FINDINGS)' $(EQ_DIR)/in/ref.findings || true
 	sed -e 's|@TOP@|$(DESIGN)|' \
 	    -e "s|@GOLDEN_X@|$$(grep -qE '$(EQ_X_FINDINGS)' $(EQ_DIR)/in/ref.findings && echo dont_care || echo free)|" \
@@ -57,7 +61,7 @@ equiv-run: $(NETLIST) $(SYNTH_DIR)/parameters $(PLATFORM_OK)
 	    -e 's|@HINTS@|"in/stages"|' \
 	    -e 's|@WALL_S@|$(EQ_WALL_S)|' \
 	    -e 's|@THREADS@|$(SYNTH_THREADS)|' \
-	    tools/eqcheck.job > $(EQ_DIR)/job.yaml
+	    $(EQ_JOB) > $(EQ_DIR)/job.yaml
 	cd $(EQ_DIR) || exit 1; \
 	  start=$$(date +%s); \
 	  $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; \
