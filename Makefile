@@ -3,7 +3,7 @@ include tools/tools.mk
 include tests/formal/formal.mk
 include releases/releases.mk
 
-.PHONY: all platform synth equiv equiv-placed equiv-final bench function early xcheck model ci signoff clean \
+.PHONY: all platform synth equiv equiv-placed equiv-final bench function early xcheck model ci signoff signoff-2.1 clean \
         power-sources own-checks layout-targets gds-layers scan-shift formal layout spare-check spare-check-probes
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := all
@@ -89,15 +89,27 @@ ci:
 	scripts/ci.sh
 
 # SIGN-OFF
-# Each configuration runs on the rebuilt layout, the 850 MHz grade's first, then the project's own
-# checks, each to its end. make fails if any of them failed. The frozen check of both compares
-# pins and outline with the rebuilt 1.0 layout. SIGNOFF_FLAGS passes --release or --record.
-SIGNOFF_CONFIGS := $(SIGNOFF_CONFIG) signoff/rpl_engine_1ghz.toml
+# Release 2.2: the 2.1 layout is rebuilt and checked against its digests, the metal-only change
+# is made on it, and each configuration of 2.2 runs, the 850 MHz grade's first, then the own
+# checks on the changed layout, each to its end. make fails if any of them failed. SIGNOFF_FLAGS
+# passes --release or --record. 'make signoff-2.1' runs the 2.1 configurations and own checks on
+# the 2.1 layout, whose frozen check compares pins and outline with the rebuilt 1.0 layout.
+SIGNOFF_CONFIGS  = $(ECO_CONFIGS)
 SIGNOFF_FLAGS   ?=
 
-signoff: layout release-1.0
+signoff: eco eco-src eco-synth
 	status=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
+	  signoff run $$config $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$$(basename $$config .toml) -j $(SIGNOFF_CORES) || status=1; \
+	done; \
+	$(MAKE) --no-print-directory -k eco-own-checks || status=1; \
+	exit $$status
+
+SIGNOFF_21_CONFIGS := $(SIGNOFF_CONFIG) signoff/rpl_engine_1ghz.toml
+
+signoff-2.1: layout release-1.0
+	status=0; \
+	for config in $(SIGNOFF_21_CONFIGS); do \
 	  signoff run $$config $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$$(basename $$config .toml) -j $(SIGNOFF_CORES) || status=1; \
 	done; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
@@ -319,7 +331,7 @@ LAYOUT_21     := $(PNR_DIR)
 
 include flow/eco/config.mk
 
-.PHONY: eco-src eco-synth eco-function eco-bench eco-equiv-final eco-plan-equiv eco-route-check
+.PHONY: eco-src eco-synth eco-function eco-bench eco-equiv-final eco-equiv-synth eco-plan-equiv eco-route-check
 
 eco-src: $(ECO_SRC_OK)
 
@@ -353,16 +365,18 @@ eco-function: $(ECO_SRC_OK)
 	done; \
 	exit $$status
 
-# The plan on the start netlist, checked against the patched RTL before the layout is changed.
+# The plan on the start netlist, checked against the synthesis of the patched RTL before the
+# layout is changed. The start netlist came from the 2.1 synthesis, whose hints do not fit the
+# patched RTL, so each netlist is proved against the synthesis of the patched RTL, and that
+# synthesis against the RTL (eco-equiv-synth).
 ECO_PLAN := eco/plan.tsv
 
 eco-plan-equiv: $(ECO_SRC_OK) $(ECO_NETLIST) $(ECO_PLAN) scripts/eco_plan.py
 	mkdir -p $(ECO_DIR)/plan
 	/usr/bin/python3 scripts/eco_plan.py apply $(ECO_PLAN) $(LAYOUT_21)/final.v $(ECO_DIR)/plan/planned.v
 	$(MAKE) --no-print-directory -o $(ECO_DIR)/plan/planned.v equiv-run NETLIST=$(ECO_DIR)/plan/planned.v \
-	  RTL_FILES='$(ECO_RTL_FILES)' SYNTH_DIR=$(ECO_SYNTH_DIR) EQ_IGNORED_CELLS='TAPCELL*' EQ_LIBS='$(PLACED_EQ_LIBS)'
-
-include tools/eco.mk
+	  RTL_FILES='$(ECO_RTL_FILES)' SYNTH_DIR=$(ECO_SYNTH_DIR) EQ_GOLDEN=$(ECO_NETLIST) EQ_IGNORED_CELLS='TAPCELL*' \
+	  EQ_LIBS='$(PLACED_EQ_LIBS)'
 
 # ROUTE DIFFERENCE
 # The nets that the change routed again, against the 2.1 layout: every other section of the DEF
@@ -371,3 +385,57 @@ eco-route-check: $(ECO_LAYOUT)/final.def
 	/usr/bin/python3 scripts/eco_route_diff.py $(LAYOUT_21)/final.def $(ECO_LAYOUT)/final.def \
 	  --touched $(ECO_LAYOUT)/touched_nets.txt --long $(ECO_LAYOUT)/long_nets.txt --layers $(ECO_LONG_LAYERS) \
 	  > $(ECO_LAYOUT)/route_diff.txt; status=$$?; grep -vE '^(net|ok)[[:space:]]' $(ECO_LAYOUT)/route_diff.txt; exit $$status
+
+# OWN CHECKS OF RELEASE 2.2
+# The targets of the specification, the GDS layers, the scan shift, the equivalence of the final
+# netlist with the patched RTL, the spares and the route difference, all on the changed layout.
+# The start netlist came from the 2.1 synthesis, so its stages guide the equivalence.
+ECO_CHECKS_DIR := $(ECO_DIR)/checks
+ECO_LAYOUT_VARS = LAYOUT_DIR=$(ECO_LAYOUT) LAYOUT_CHAINS=$(PNR_DIR)/cts.log CHECKS_DIR=$(ECO_CHECKS_DIR)
+
+.PHONY: eco-own-checks eco-layout-targets eco-gds-layers eco-scan-shift eco-spare-check eco-spare-check-probes
+
+eco-own-checks: eco-layout-targets eco-gds-layers eco-scan-shift eco-equiv-final eco-spare-check eco-route-check
+
+eco-layout-targets: $(ECO_LAYOUT)/final.def
+	$(MAKE) --no-print-directory layout-targets $(ECO_LAYOUT_VARS)
+
+eco-gds-layers: $(ECO_LAYOUT)/final.gds
+	$(MAKE) --no-print-directory gds-layers $(ECO_LAYOUT_VARS)
+
+eco-scan-shift: $(ECO_LAYOUT)/final.def
+	$(MAKE) --no-print-directory scan-shift $(ECO_LAYOUT_VARS) SCAN_DIR=$(ECO_DIR)/scan
+
+eco-equiv-final: $(ECO_LAYOUT)/final.def $(ECO_SRC_OK) $(ECO_NETLIST)
+	$(MAKE) --no-print-directory eco-equiv-synth
+	$(MAKE) --no-print-directory -o $(ECO_LAYOUT)/final.v equiv-run NETLIST=$(ECO_LAYOUT)/final.v \
+	  RTL_FILES='$(ECO_RTL_FILES)' SYNTH_DIR=$(ECO_SYNTH_DIR) EQ_GOLDEN=$(ECO_NETLIST) \
+	  EQ_DIR=$(realpath $(BUILD))/equiv/eco_final EQ_IGNORED_CELLS='TAPCELL*' EQ_LIBS='$(PLACED_EQ_LIBS)'
+
+# The synthesis of the patched RTL against that RTL, the first link of the chain above.
+eco-equiv-synth: $(ECO_SRC_OK) $(ECO_NETLIST)
+	$(MAKE) --no-print-directory equiv-run NETLIST=$(ECO_NETLIST) RTL_FILES='$(ECO_RTL_FILES)' \
+	  SYNTH_DIR=$(ECO_SYNTH_DIR) EQ_DIR=$(realpath $(BUILD))/equiv/eco_synth
+
+ECO_SPARE_CHECK = /usr/bin/python3 scripts/check_spares.py --plan $(PNR_DIR)/spares.tsv --settings flow/config.mk \
+  --lef $(SPARE_LEFS) --start-def $(LAYOUT_21)/final.def
+
+eco-spare-check: $(ECO_LAYOUT)/final.def
+	mkdir -p $(ECO_CHECKS_DIR)
+	$(ECO_SPARE_CHECK) --def $(ECO_LAYOUT)/final.def --eco-plan $(ECO_PLAN) > $(ECO_CHECKS_DIR)/spares.log 2>&1; \
+	  status=$$?; cat $(ECO_CHECKS_DIR)/spares.log; exit $$status
+
+# The spare check seen to fail on a plan that names a spare which the layout leaves unused, and
+# on a layout with a used spare's input put back on its tie.
+eco-spare-check-probes: $(ECO_LAYOUT)/final.def
+	mkdir -p $(ECO_CHECKS_DIR)
+	cp $(ECO_PLAN) $(ECO_CHECKS_DIR)/plan_unused.tsv
+	printf 'spare\tspare_13\tspare_13_and2x2_0\tAND2x2_ASAP7_75t_L\tA=eco_head_0 B=eco_head_1 Y=eco_probe\tprobe\n' \
+	  >> $(ECO_CHECKS_DIR)/plan_unused.tsv
+	/usr/bin/python3 tests/layout/spoil_def.py $(ECO_LAYOUT)/final.def $(ECO_CHECKS_DIR)/final_tie.def tie spare_21_and2x2_0/B
+	if $(ECO_SPARE_CHECK) --def $(ECO_LAYOUT)/final.def --eco-plan $(ECO_CHECKS_DIR)/plan_unused.tsv \
+	    > $(ECO_CHECKS_DIR)/spares_unused.log 2>&1; then echo "Spare check passed a plan with an unused spare: MISSED"; exit 1; fi
+	grep -H '^FAIL' $(ECO_CHECKS_DIR)/spares_unused.log
+	if $(ECO_SPARE_CHECK) --def $(ECO_CHECKS_DIR)/final_tie.def --eco-plan $(ECO_PLAN) \
+	    > $(ECO_CHECKS_DIR)/spares_tie.log 2>&1; then echo "Spare check passed a used input on its tie: MISSED"; exit 1; fi
+	grep -H '^FAIL' $(ECO_CHECKS_DIR)/spares_tie.log

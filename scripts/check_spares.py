@@ -85,7 +85,11 @@ def main():
     parser.add_argument("--separate-chain", type=int, default=15)
     parser.add_argument("--separate-clock", default="reg_clk")
     parser.add_argument("--settings", required=True, help="the flow settings that name each cluster's cells")
+    parser.add_argument("--eco-plan", default=None, help="a metal-only change's plan of used spares and moved pins")
+    parser.add_argument("--start-def", default=None, help="the layout that the change started from")
     args = parser.parse_args()
+    if (args.eco_plan is None) != (args.start_def is None):
+        sys.exit("FAIL --eco-plan and --start-def go together")
 
     directions = read_lef_pins(args.lef)
     components, nets, ports = read_def(args.def_file)
@@ -173,9 +177,52 @@ def main():
             if net is None:
                 break
 
+    # USED SPARES
+    # A spare that the change uses is checked for the connections of its plan, each net given by
+    # its name or as the net on a pin of the start layout. Every moved pin must be on its new net.
+    faults = []
+    used = {}
+    moved = []
+    if args.eco_plan:
+        start_pin_net = {}
+        for net, pins in read_def(args.start_def)[1].items():
+            for inst, pin in pins:
+                start_pin_net[(inst, pin)] = net
+        rows = [line.split("\t") for line in pathlib.Path(args.eco_plan).read_text().splitlines()[1:] if line.strip()]
+        if not rows:
+            sys.exit("FAIL the change's plan %s is empty" % args.eco_plan)
+
+        def planned_net(reference):
+            if "/" not in reference:
+                return reference
+            inst, _, pin = reference.rpartition("/")
+            net = start_pin_net.get((inst, pin))
+            if net is None:
+                faults.append("plan names %s, which has no net in the start layout" % reference)
+            return net
+
+        for kind, cluster, name, master, pins, function in rows:
+            connections = dict(item.split("=", 1) for item in pins.split())
+            if kind == "spare":
+                used[name] = connections
+            elif kind == "move":
+                moved.extend((name, pin, reference) for pin, reference in connections.items())
+            else:
+                faults.append("plan row of unknown kind %s" % kind)
+        for name, connections in used.items():
+            for pin, reference in connections.items():
+                want = planned_net(reference)
+                have = pin_net.get((name, pin))
+                if have != want:
+                    faults.append("%s %s is on %s, planned %s" % (name, pin, have, want))
+        for name, pin, reference in moved:
+            want = planned_net(reference)
+            have = pin_net.get((name, pin))
+            if have != want:
+                faults.append("moved pin %s %s is on %s, planned %s" % (name, pin, have, want))
+
     # SPARES
     # Every cluster holds the same cells, but for the reg_clk flops of the register port's clusters.
-    faults = []
     clusters = collections.defaultdict(list)
     for name, master, x, y, orient, cluster, kind, clock in plan:
         clusters[cluster].append((name, master, int(x), int(y), kind, clock))
@@ -205,6 +252,8 @@ def main():
                 continue
             if status != "FIXED" or (placed_x, placed_y) != (x, y):
                 faults.append("%s moved to %s %s (%s)" % (name, placed_x, placed_y, status))
+            if name in used:
+                continue
             for pin, direction in pins_of[master].items():
                 if direction not in ("INPUT", "OUTPUT"):
                     continue
@@ -240,7 +289,7 @@ def main():
              and not re.match(r"^(TAPCELL|FILLER|DECAP|fakeram)", master)]
     places = collections.defaultdict(list)
     for name, master, x, y, kind, clock in (row[:4] + row[6:8] for row in plan):
-        if name in components and kind != "tie":
+        if name in components and kind != "tie" and name not in used:
             places[re.sub(r"_ASAP7.*", "", master)].append((int(x), int(y)))
     print("Spare reach: %d logic cells; per type the largest and 95th percentile distance to the nearest cluster"
           % len(logic))
@@ -254,6 +303,13 @@ def main():
               % ((cell_type, len(key)) + cache[key]))
 
     flops = sum(1 for row in plan if row[6] in ("flop", "reg_flop"))
+    if args.eco_plan:
+        per_cluster = collections.Counter(row[5] for row in plan if row[0] in used)
+        print("Spare check: %d spares used by the change, %d pins moved; used in each cluster: %s"
+              % (len(used), len(moved), " ".join("%s %d" % item for item in sorted(per_cluster.items()))))
+        unknown = sorted(set(used) - set(row[0] for row in plan))
+        for name in unknown:
+            faults.append("%s is used by the change but is no planned spare" % name)
     print("Spare check: %d spares in %d clusters (%d flops), %d faults" % (len(plan), len(clusters), flops, len(faults)))
     for fault in faults[:20]:
         print("FAIL %s" % fault)

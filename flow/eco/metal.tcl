@@ -157,9 +157,10 @@ puts [format "ECO: %d spares connected, %d pins moved, %d new nets, %d nets touc
   [llength $moves] [llength $new_names] [dict size $touched]]
 
 # LONG NETS
-# A touched net longer than ECO_LONG_NET_UM runs on ECO_LONG_LAYERS, one layer for each
+# A new net whose pins span more than ECO_LONG_NET_UM runs on ECO_LONG_LAYERS, one layer for each
 # direction: its global route is kept in shape, each guide is moved to the layer of its direction,
-# and each cell pin of the net gets guides on every layer between its own and the upper one.
+# and each cell pin of the net gets guides on every layer between its own and the upper one. The
+# nets that the change taps keep their layers, since their new branches end at a spare beside them.
 set long_layers [dict create]
 foreach layer_name $::env(ECO_LONG_LAYERS) {
   set layer [$tech findLayer $layer_name]
@@ -194,8 +195,9 @@ set routing_layers {}
 for {set level 1} {$level <= [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]} {incr level} {
   lappend routing_layers [$tech findRoutingLayer $level]
 }
-dict for {name net} $touched {
-  if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] < 2} {
+foreach name $new_names {
+  set net [dict get $resolved $name]
+  if {[llength [$net getITerms]] < 2} {
     continue
   }
   set box [$net getTermBBox]
