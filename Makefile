@@ -439,3 +439,5 @@ eco-spare-check-probes: $(ECO_LAYOUT)/final.def
 	if $(ECO_SPARE_CHECK) --def $(ECO_CHECKS_DIR)/final_tie.def --eco-plan $(ECO_PLAN) \
 	    > $(ECO_CHECKS_DIR)/spares_tie.log 2>&1; then echo "Spare check passed a used input on its tie: MISSED"; exit 1; fi
 	grep -H '^FAIL' $(ECO_CHECKS_DIR)/spares_tie.log
+
+include tools/eco.mk

@@ -77,13 +77,14 @@ def main():
     parser.add_argument("--layers", nargs="*", default=["M4", "M5"])
     parser.add_argument("--share", type=float, default=0.8, help="least share of a long net on --layers")
     parser.add_argument("--dbu", type=float, default=1000.0)
+    parser.add_argument("--ignore", nargs="*", default=[], help="DEF sections left out of the comparison")
     args = parser.parse_args()
 
     start_header, start = read_def(args.start)
     end_header, end = read_def(args.changed)
     status = 0
     for name in sorted(set(start) | set(end)):
-        if name == "NETS":
+        if name == "NETS" or name in args.ignore:
             continue
         if start.get(name) != end.get(name):
             print(f"FAIL section {name} differs")
@@ -99,6 +100,9 @@ def main():
     extra = [name for name in changed if name not in touched]
     clocks = [name for name in changed if "USE CLOCK" in (end_nets.get(name) or start_nets[name])[0]]
     print(f"nets changed: {len(changed)} ({len(changed) - len(extra)} touched by the plan, {len(extra)} extra)")
+    if extra and not touched:
+        print(f"FAIL {len(extra)} nets differ where none may")
+        status = 1
     for name in changed:
         kind = "touched" if name in touched else "extra"
         if name in clocks:

@@ -3,6 +3,11 @@ load_design $::env(ECO_START_DB) $::env(ECO_START_SDC)
 
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
+
+# START COPY
+# The loaded database is written out before any change, for a comparison with the 2.1 DEF, whose
+# digest the stage has checked.
+write_def $::env(ECO_START_COPY)
 set dbu [$block getDefUnits]
 
 # PLAN
