@@ -308,7 +308,7 @@ handoff-timing: $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNE
 
 clean:
 	rm -rf $(SYNTH_DIR) $(BUILD)/equiv $(PNR_DIR) $(PLATFORM_DIR) $(PLATFORM_OK) $(SIGNOFF_OUT) $(BUILD)/release-1.1 \
-	  $(BUILD)/release-2.0
+	  $(BUILD)/release-2.0 $(BUILD)/release-2.1
 
 FORCE:
 
