@@ -331,7 +331,8 @@ LAYOUT_21     := $(PNR_DIR)
 
 include flow/eco/config.mk
 
-.PHONY: eco-src eco-synth eco-function eco-bench eco-equiv-final eco-equiv-synth eco-plan-equiv eco-route-check
+.PHONY: eco-src eco-synth eco-function eco-function-850 eco-bench eco-equiv-final eco-equiv-synth eco-plan-equiv \
+        eco-route-check
 
 eco-src: $(ECO_SRC_OK)
 
@@ -364,6 +365,11 @@ eco-function: $(ECO_SRC_OK)
 	    -j $(SIGNOFF_CORES) || status=1; \
 	done; \
 	exit $$status
+
+# CI runs the 850 MHz configuration alone, as it does for the 2.1 RTL.
+eco-function-850: $(ECO_SRC_OK)
+	signoff run signoff/rpl_engine_eco.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function_rpl_engine_eco \
+	  -j $(SIGNOFF_CORES)
 
 # The plan on the start netlist, checked against the synthesis of the patched RTL before the
 # layout is changed. The start netlist came from the 2.1 synthesis, whose hints do not fit the

@@ -52,6 +52,12 @@ function_group() {
 
   # The port check and the spare count, each seen to fail on a spoilt copy of the placed database.
   step function probes make check-probes
+
+  # RELEASE 2.2
+  # The bench, coverage and mutants on the patched copy come last, beside the early run, on the
+  # group's cores.
+  step function eco-src      make eco-src
+  step function eco-function make eco-function-850 SIGNOFF_CORES=$function_cores
 }
 
 # FLOW THROUGH GLOBAL PLACEMENT AND EARLY SIGN-OFF
@@ -74,7 +80,7 @@ wait $flow_pid
 passed=0
 failed=0
 failed_steps=""
-for name in platform grades function xcheck formal whitebox synth place floorplan equiv probes early; do
+for name in platform grades function xcheck formal whitebox synth place floorplan equiv probes early eco-src eco-function; do
   result=$(grep -h "^[A-Z]* $name " "$log_dir"/results.* 2> /dev/null | tail -n 1)
   if [ "${result%% *}" = PASS ]; then
     passed=$((passed + 1))
