@@ -59,3 +59,5 @@ s18,1.1 RTL at 1 GHz (67486 cells),record 1 GHz (six checks),68.4,0,14.5,,,12781
 s19,1.1 RTL at 1 GHz (67486 cells),record 850 MHz (six checks),198.9,0,14.5,,,12781.4,60.4,record renewed on r17 after the release runs
 r19,1.0 1.1 and 2.0 RTL,make releases in the 2.1 release checkout,,,,,0,,,1.0 1.1 and 2.0 equal to their digests
 d03,1.1 RTL at 1 GHz (67486 cells),DRC draws on r17,,,,,0,,,default draw (s16 and s17) and seed 5 clean; 207 of 696 windows (29.7%) with a verdict
+r20,1.0 1.1 2.0 and 2.1 RTL,make releases in a clean clone of 45f44b2 with the 2.1 target,,,,,,,,1.0 1.1 2.0 and 2.1 equal to their digests in 4375 s on 8 cores
+c03,1.1 RTL at 1 GHz and the 2.2 RTL patch,.ci/run on a clean clone of 45f44b2 with the release 2.2 bench step,,,,,,,,13 passed and 1 failed (eco-function: 2.1 bench on the 2.2 ID until the bench patch lands) with HOME unset in 20 minutes
