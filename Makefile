@@ -398,19 +398,21 @@ eco-route-check: $(ECO_LAYOUT)/final.def
 # The start netlist came from the 2.1 synthesis, so its stages guide the equivalence.
 ECO_CHECKS_DIR := $(ECO_DIR)/checks
 ECO_LAYOUT_VARS = LAYOUT_DIR=$(ECO_LAYOUT) LAYOUT_CHAINS=$(PNR_DIR)/cts.log CHECKS_DIR=$(ECO_CHECKS_DIR)
+# The checks' own make reads the changed layout as it stands.
+ECO_LAYOUT_OLD  = -o $(ECO_LAYOUT)/final.def -o $(ECO_LAYOUT)/final.gds -o $(ECO_LAYOUT)/final.v
 
 .PHONY: eco-own-checks eco-layout-targets eco-gds-layers eco-scan-shift eco-spare-check eco-spare-check-probes
 
 eco-own-checks: eco-layout-targets eco-gds-layers eco-scan-shift eco-equiv-final eco-spare-check eco-route-check
 
 eco-layout-targets: $(ECO_LAYOUT)/final.def
-	$(MAKE) --no-print-directory layout-targets $(ECO_LAYOUT_VARS)
+	$(MAKE) --no-print-directory $(ECO_LAYOUT_OLD) layout-targets $(ECO_LAYOUT_VARS)
 
 eco-gds-layers: $(ECO_LAYOUT)/final.gds
-	$(MAKE) --no-print-directory gds-layers $(ECO_LAYOUT_VARS)
+	$(MAKE) --no-print-directory $(ECO_LAYOUT_OLD) gds-layers $(ECO_LAYOUT_VARS)
 
 eco-scan-shift: $(ECO_LAYOUT)/final.def
-	$(MAKE) --no-print-directory scan-shift $(ECO_LAYOUT_VARS) SCAN_DIR=$(ECO_DIR)/scan
+	$(MAKE) --no-print-directory $(ECO_LAYOUT_OLD) scan-shift $(ECO_LAYOUT_VARS) SCAN_DIR=$(ECO_DIR)/scan
 
 eco-equiv-final: $(ECO_LAYOUT)/final.def $(ECO_SRC_OK) $(ECO_NETLIST)
 	$(MAKE) --no-print-directory eco-equiv-synth
@@ -447,3 +449,39 @@ eco-spare-check-probes: $(ECO_LAYOUT)/final.def
 	grep -H '^FAIL' $(ECO_CHECKS_DIR)/spares_tie.log
 
 include tools/eco.mk
+
+# PATHS OF THE CHANGE
+# The paths through the commit start, the new compare, the ID bit and every tapped net, on the
+# 2.1 and the 2.2 layout at both grades, setup at SS and hold at SS and FF, with each layout's
+# sign-off parasitics. The 2.1 parasitics come from a run of the 2.1 configuration of their own.
+ECO_PATHS_DIR := $(ECO_DIR)/paths
+ECO_PATHS_SPEF_21 := $(SIGNOFF_OUT)/eco_paths_21/parasitics/SS.spef
+ECO_PATHS_SPEF_22 := $(SIGNOFF_OUT)/rpl_engine_eco/parasitics/SS.spef
+
+$(ECO_PATHS_SPEF_21): $(LAYOUT_21)/final.def
+	signoff run $(SIGNOFF_CONFIG) --only parasitics --out $(SIGNOFF_OUT)/eco_paths_21 -j $(SIGNOFF_CORES) \
+	  > $(ECO_DIR)/paths_21_parasitics.log 2>&1 || { tail -n 20 $(ECO_DIR)/paths_21_parasitics.log; exit 1; }
+
+.PHONY: eco-paths
+eco-paths: $(ECO_PATHS_SPEF_21) $(ECO_LAYOUT)/final.def $(HANDOFF_SEQ_LIBS) $(subst _SS_,_FF_,$(HANDOFF_SEQ_LIBS)) \
+    scripts/timing/eco_paths.tcl
+	test -f $(ECO_PATHS_SPEF_22) || { echo "eco-paths: no 2.2 parasitics, run make signoff first"; exit 1; }
+	rm -rf $(ECO_PATHS_DIR)
+	mkdir -p $(ECO_PATHS_DIR)
+	status=0; \
+	for release in 2.1 2.2; do \
+	  netlist=$$([ $$release = 2.1 ] && echo $(LAYOUT_21)/final.v || echo $(ECO_LAYOUT)/final.v); \
+	  spef=$$([ $$release = 2.1 ] && echo $(ECO_PATHS_SPEF_21) || echo $(ECO_PATHS_SPEF_22)); \
+	  for grade in 850 1000; do \
+	    sdc=$$([ $$grade = 850 ] && echo constraints/func.sdc || echo constraints/func_1ghz.sdc); \
+	    for corner in SS FF; do \
+	      name=$${release}_$${grade}_$$corner; \
+	      libs="$$([ $$corner = SS ] && echo '$(call handoff_libs,SS)' || echo '$(call handoff_libs,FF)')"; \
+	      ECO_LABEL=$$release ECO_GRADE=$$grade ECO_CORNER=$$corner ECO_LIBS="$$libs" ECO_NETLIST=$$netlist \
+	      ECO_SPEF=$$spef ECO_SDC=$$sdc ECO_OUT=$(ECO_PATHS_DIR)/$$name.tsv ECO_REPORT=$(ECO_PATHS_DIR)/$$name.rpt \
+	        sta -no_init -threads 2 -exit scripts/timing/eco_paths.tcl > $(ECO_PATHS_DIR)/$$name.log 2>&1 || status=1; \
+	      grep -h '^ECO paths' $(ECO_PATHS_DIR)/$$name.log; \
+	    done; \
+	  done; \
+	done; \
+	exit $$status

@@ -319,12 +319,14 @@ F4 are fixed in the documents, and F2 is not fixed in release 1.1.
        with correct echoes for a queued tag would do the same, which the
        lane rules already exclude.
      - low
-     - None in release 1.1. The behaviour dates from release 1.0 and needs a
-       lane fault. Its fix is a sent flag per entry, set at the ``dsp_*``
-       transfer, which is 128 flops and beyond a functional ECO. The
-       interface states the exception under Where requests meet.
-     - test=review_cases (conflict on a queued word), which pins the
-       behaviour as built
+     - None in releases 1.1 to 2.1. Fixed in release 2.2 by a metal-only
+       change on the 2.1 spares: the commit start of the ROB head waits while
+       the head's tag is in a valid word of the dispatch queue (Release 2.2
+       below). The exception under Where requests meet is gone from the
+       interface.
+     - in 2.2: test=review_cases (conflict on a queued word, now expecting
+       the release after the dispatch), the bench's dispatched-before-release
+       check on every release, ``make model`` (its invariant fails on 2.1)
    * - F3
      - The interface said that at the release the packet buffer knows
        whether a lane output belongs to the packet and can free it. The
@@ -850,3 +852,162 @@ run, and the 850 MHz sign-off had not run yet.
      - note
      - None: the case shows that the grid cannot carry F2 anyway.
      - none
+
+Release 2.2 plan
+================
+
+The release request for 2.2 came with three serious faults of its first plan
+already fixed in it. They are kept here with the run or test that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - M1
+     - A valid term written in the RTL as ``(count == 2) | (count == 1 &
+       head == s)`` differs from what spare gates on the count's two flops
+       compute at a count of 3. Equivalence compares next states from any
+       matching start, so it fails there although the queue never reaches 3.
+     - serious
+     - The RTL patch writes each valid term as the gates build it,
+       ``queue_count[1] | (queue_count[0] & (queue_head == s))``, with the
+       reason beside it.
+     - the equivalence chain of ``make eco-equiv-final`` (changed netlist
+       against the resynthesised patched RTL, and that against the RTL)
+   * - M2
+     - The ID must read 0x52504C03 so that the packet buffer can tell 2.2
+       from 2.1, and read data bit 0 has no gate that a metal change can
+       reach without a spare of its own.
+     - serious
+     - One OR2 of the register port's cluster ORs the existing decode of
+       address 0 (``cap_addr[15:2] == 0``, found by simulation and checked
+       over all 16,384 values) into read data bit 0.
+     - test=registers and test=resets read the ID on the RTL and, in
+       sign-off's netlist simulation, on the final netlist
+   * - M3
+     - A fresh layout of the patched RTL would be a new base layer set, and
+       own checks that read such a layout say nothing about the metal change.
+     - serious
+     - The change is a scripted stage on the rebuilt 2.1 database, which
+       starts only when the rebuilt layout equals the 2.1 digests. The RTL,
+       bench and model changes are patches in ``eco/``, applied to a copy,
+       and the 2.2 configurations and own checks read the changed layout.
+     - ``make eco``, ``make eco-own-checks``, the frozen check with
+       ``base_layers``
+
+Minor points of the same reading, also in the plan: ``hold`` is high in
+ordinary back-pressure while the head's word waits, so no assertion or cover
+point treats it as a fault; more passages of the documents change; the long
+nets need a layer range; the tapped nets' paths are reported; the router's
+extra reroutes and the DRC windows of the changed nets are listed.
+
+Release 2.2 review, before the release route
+============================================
+
+One reader who had not written the change read the plan, the patch, the stage
+scripts and the first change results, with a random simulation of their own
+against the synthesis of the patched RTL and timing sessions on sign-off's
+parasitics of the first changed layout. Development routes of the stage (runs
+in ``runs/e02.rst``) came before this reading; no layout was released before
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - N1
+     - Synthesis built the commit start twice. The first plan gated only
+       ``_121870_``, and the copy ``_123709_`` still drives the slot count,
+       the slot tail, ``fill_next`` and ``c1_fill``. With the head done while
+       its word is queued, the slot ring books commits that never start and
+       the engine stops until a core reset.
+     - serious
+     - A signature search of the start netlist finds every net equal to the
+       start node (three, and two complements). A second AND2 gates the copy.
+     - ``make eco-plan-equiv`` and ``make eco-equiv-final`` (equivalent on the
+       final plan, no verdict on the first), test=review_cases at gate level
+       in sign-off's netlist simulation
+   * - N2
+     - The first plan missed the 1 GHz setup by 92.8 ps at the C1 clock gate:
+       three long legs, three head bits on BUFx2, partial matches on x1
+       drivers.
+     - serious
+     - The compare stands beside the queue words, every long leg has a
+       BUFx4 or INVx4, the result comes back once, and the C1 gate's enable
+       takes a NAND2 of its own. Three plans were timed (``runs/e02.rst``).
+     - ``signoff run ... --only slack`` on each plan, the release runs
+   * - N3
+     - The bench and the model were not patched, so the 2.2 bench failed on
+       the ID and waited for ever in the queued-word case.
+     - serious
+     - ``eco/bench.patch`` and ``eco/model.patch``.
+     - ``make eco-function`` at both grades
+   * - N4
+     - ``eco-equiv-final`` had no recipe, and the plan's equivalence run
+       gave no verdict.
+     - serious
+     - The 2.1 synthesis hints do not fit the patched RTL. The changed
+       netlist is proved against the synthesis of the patched RTL, and that
+       synthesis against the RTL.
+     - ``make eco-equiv-final``
+   * - N5
+     - The stage copied ``final.odb`` and its constraints, which no digest
+       covers.
+     - minor
+     - The stage writes its loaded database as DEF and compares it, section
+       by section, with the 2.1 DEF whose digest it checked.
+     - ``make eco`` (start comparison)
+   * - N6
+     - Beside fixed clock wires the router kept only the LEF spacing, not the
+       clock rule's double spacing, at a few places (12 in the first plan).
+     - minor
+     - Accepted: sign-off judges the LEF spacing, and the clock nets' wires
+       are unchanged. The final route reports two such places.
+     - the router's log of ``make eco``
+   * - N7
+     - The long-net rule took whole existing nets, and moved their old
+       branches onto M4 and M5.
+     - minor
+     - Only new nets are held to M4 and M5, and the change taps the far
+       word bits and the queue head through a repeater beside them.
+     - ``make eco-route-check``
+   * - N8
+     - The timing script of the change's paths was run by no target and
+       failed on nothing.
+     - minor
+     - ``make eco-paths`` runs it at both grades on both layouts and fails on
+       a missing pin or path.
+     - ``make eco-paths``
+   * - N9
+     - The router's report test passed when the report was missing.
+     - minor
+     - The stage requires the report first.
+     - ``make eco``
+   * - N10
+     - A failed run left the previous plan's layout in place.
+     - minor
+     - The stage deletes its old results first.
+     - ``make eco``
+   * - N11
+     - The four-state run and the planted RTL fault of the 2.2 configurations
+       read the 2.1 RTL.
+     - minor
+     - Stated in the README; the 2.2 RTL differs from 2.1 in the hold and
+       the ID alone, whose reset behaviour the four-state run of 2.1 covers.
+     - none
+   * - N12
+     - The tools notes and the documents still described 2.1.
+     - minor
+     - Updated with the release.
+     - none
+

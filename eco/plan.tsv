@@ -49,8 +49,8 @@ spare	spare_14	spare_14_oai22x1_0	OAI22x1_ASAP7_75t_L	A1=eco_miss0 A2=eco_miss0_
 spare	spare_14	spare_14_invx4_0	INVx4_ASAP7_75t_L	A=eco_hold Y=eco_head_free	head free to the commit start
 spare	spare_21	spare_21_and2x2_0	AND2x2_ASAP7_75t_L	A=_121870_/Y B=eco_head_free Y=eco_head_start	commit start of the ROB head
 spare	spare_21	spare_21_and2x2_1	AND2x2_ASAP7_75t_L	A=_123709_/Y B=eco_head_free Y=eco_head_start_copy	commit start of the ROB head, for the loads of the start copy
+spare	spare_21	spare_21_nand2x1_0	NAND2x1_ASAP7_75t_L	A=_121870_/Y B=eco_head_free Y=eco_head_start_n	commit start of the ROB head, inverted, for the C1 clock gate enable
 move	-	u_reg_port.rdata_hold[0]$_DFF_P_	-	D=eco_id_bit0	read data bit 0 with the ID bit
-move	-	_121871_	-	A=eco_head_start	load of the commit start
 move	-	_121872_	-	A=eco_head_start	load of the commit start
 move	-	_123590_	-	A=eco_head_start	load of the commit start
 move	-	_123591_	-	B2=eco_head_start	load of the commit start
@@ -60,3 +60,4 @@ move	-	rebuffer9606	-	A=eco_head_start	load of the commit start
 move	-	_123710_	-	A=eco_head_start_copy	load of the commit start copy
 move	-	_124697_	-	A=eco_head_start_copy	load of the commit start copy
 move	-	_124750_	-	A2=eco_head_start_copy	load of the commit start copy
+move	-	_121878_	-	B=eco_head_start_n	C1 clock gate enable from the inverted commit start

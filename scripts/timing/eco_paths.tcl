@@ -1,6 +1,7 @@
 # Paths of the metal-only change, timed on a layout's netlist with the sign-off parasitics: the
 # worst setup and hold overall, the worst paths through the commit start, the new compare, and
-# the paths through every tapped net. The 2.1 layout has no compare: its lines say so.
+# the paths through every tapped net. A pin that the netlist lacks, or a path that is not found,
+# fails the run.
 set corner $::env(ECO_CORNER)
 set grade $::env(ECO_GRADE)
 set label $::env(ECO_LABEL)
@@ -40,7 +41,7 @@ proc report_path {name check args} {
   set side [expr {$check eq "setup" ? "max" : "min"}]
   set paths [find_timing_paths -path_delay $side -sort_by_slack -group_path_count 1 {*}$args]
   if {![llength $paths]} {
-    puts $::out [join [list $::label $::grade $::corner $check $name none - -] "\t"]
+    lappend ::failures "$check $name: no path"
     return
   }
   set path [lindex $paths 0]
@@ -52,16 +53,26 @@ proc report_path {name check args} {
     >> $::env(ECO_REPORT)
 }
 proc pins {names} {
-  return [get_pins -quiet $names]
+  set found [get_pins -quiet $names]
+  if {![llength $found]} {
+    lappend ::failures "no pin $names in the netlist"
+  }
+  return $found
 }
 
 set checks [expr {$corner eq "SS" ? {setup hold} : {hold}}]
-set head_start [expr {$label eq "2.2" ? "spare_21_and2x2_0/Y" : "_121870_/Y"}]
+if {$label eq "2.2"} {
+  set starts {head_start spare_21_and2x2_0/Y head_start_copy spare_21_and2x2_1/Y}
+} else {
+  set starts {head_start _121870_/Y head_start_copy _123709_/Y}
+}
 foreach check $checks {
   report_path worst $check
-  report_path head_start $check -through [pins $head_start]
+  foreach {name pin} $starts {
+    report_path $name $check -through [pins $pin]
+  }
   if {$label eq "2.2"} {
-    report_path compare $check -through [pins spare_21_aoi22x1_0/Y]
+    report_path compare $check -through [pins spare_14_invx4_0/Y]
     report_path id_bit0 $check -through [pins spare_00_or2x2_0/Y]
   }
   for {set bit 0} {$bit < 7} {incr bit} {
@@ -78,4 +89,10 @@ foreach check $checks {
   report_path read_data_bit0 $check -to [pins "u_reg_port.rdata_hold\[0\]\$_DFF_P_/D"]
 }
 close $out
+if {[llength $failures]} {
+  foreach failure $failures {
+    puts "ECO paths FAIL: $failure"
+  }
+  exit 1
+}
 puts "ECO paths: written $::env(ECO_OUT)"
