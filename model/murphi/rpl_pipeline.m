@@ -1,5 +1,6 @@
 const
   MUTANT: 0;                -- 0 is the design, others plant one fault
+  RELEASE: 22;              -- 21 starts a complete head whose word is still queued
 
   SA_COUNT: 2;
   ROB_SIZE: 3;
@@ -20,7 +21,7 @@ const
   WRITE_STAGE: (BYPASS_ENTRIES > 1) ? 2 * BYPASS_ENTRIES + 1 : 5;
   SLOTS: (WRITE_STAGE + 1) / 2;
   NO_HIT: BYPASS_ENTRIES;   -- C2 takes the gathered window
-  SETTINGS: (SUITE = 1) ? 5 : 1;
+  SETTINGS: (SUITE = 1) ? 6 : 1;
   PACKET_LIMIT: (PACKETS > 4) ? PACKETS : 4;
   QUIET_LIMIT: 2;           -- idle cycles while the engine holds work
 
@@ -336,12 +337,27 @@ begin
   end;
 end;
 
+-- Every pass at P3 queues its word, so a passed packet whose tag is no longer queued has been
+-- dispatched.
+function queued(t: tag_t): boolean;
+begin
+  for i: 0 .. 1 do
+    if i < dispatch_count then
+      if dispatch_queue[i] = t then
+        return true;
+      end;
+    end;
+  end;
+  return false;
+end;
+
 -- A packet of the init's SA belongs to one of three runs, in arrival order:
 -- judged on the old window, released as SA_INIT, judged on the new window.
 procedure check_release(c: commit_t);
 var run: 0 .. 2;
 begin
   assert c.rank = 0 "released out of arrival order";
+  assert !c.dispatched | !queued(c.tag) "released with the dispatched bit at 1 before its dispatch";
   if init_of(c.sa) then
     if c.disposition = SA_INIT then
       run := 1;
@@ -468,7 +484,8 @@ ruleset setting: 0 .. SETTINGS - 1 do
       case 1: budget(4, 0, 0, 0, 0, 4);
       case 2: budget(3, 0, 1, 0, 0, 4);
       case 3: budget(3, 1, 0, 1, 0, 2);
-      else budget(3, 1, 0, 0, 1, 2);
+      case 4: budget(3, 1, 0, 0, 1, 2);
+      else budget(3, 0, 1, 1, 0, 2);
       end;
     end;
   end;
@@ -556,6 +573,7 @@ procedure clock(offer: boolean; var sa: sa_t; seq: seq_t; lane: 0 .. 2 * ROB_SIZ
     init_window: boolean;
     fill_ready: boolean;
     head_ready: boolean;
+    head_hold: boolean;
     head_fills: boolean;
     in_commit: started_t;
     init_start: boolean;
@@ -600,16 +618,18 @@ procedure clock(offer: boolean; var sa: sa_t; seq: seq_t; lane: 0 .. 2 * ROB_SIZ
     init_window := init_state = INIT_RUNNING;
     fill_ready := BYPASS_ENTRIES > 1 | fill_hold = 0;
     head_ready := rob[head].state = DONE;
+    head_hold := RELEASE != 21 & queued(head);
     head_fills := false;
     if head_ready then
       head_fills := rob[head].code = PASS & !rob[head].flushed;
     end;
     in_commit := started();
     init_start := read_slot & init_waiting & fill_ready;
-    head_start := read_slot & !init_waiting & head_ready & in_commit < SLOTS & (fill_ready | !head_fills);
+    head_start := read_slot & !init_waiting & head_ready & in_commit < SLOTS & (fill_ready | !head_fills) & !head_hold;
 
+    -- only a lane fault completes a head whose word is still queued
     if read_slot & head_ready & !init_waiting & !head_start then
-      assert FULL_RATE = 0 | (in_commit = SLOTS & cd_stalls_left < cd_stalls_given) "a complete head was refused a start";
+      assert FULL_RATE = 0 | (in_commit = SLOTS & cd_stalls_left < cd_stalls_given) | head_hold "a complete head was refused a start";
     end;
 
     -- P3 verdict
@@ -1194,3 +1214,8 @@ invariant "a pending flag belongs to an unreleased packet that passed"
 
 invariant "at most ROB_SIZE packets between acceptance and release"
   unreleased() + (input.valid ? 1 : 0) <= ROB_SIZE;
+
+-- Only the first queued word can hold the head, since every older packet has left the queue
+-- before its commit starts. A compare of that word alone would then do for the hold.
+invariant "a queued tag of the head is in the first queue word"
+  RELEASE = 21 | dispatch_count < 2 | dispatch_queue[1] != head;

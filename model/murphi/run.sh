@@ -128,6 +128,10 @@ if [ "$design" -eq 1 ]; then
   model_run rpl_pipeline.m pipeline_b3 off pass BYPASS_ENTRIES=3 SEQ_CHOICES=2
   model_run rpl_pipeline.m pipeline_b4 off pass BYPASS_ENTRIES=4 SEQ_CHOICES=2
   echo "      rpl_pipeline.m: ${used_seconds} s"
+
+  # Release 2.1 started a complete head whose word was still queued, which a lane fault shows
+  run pipeline_release21 rpl_pipeline.m off "$mutant_limit" "released with the dispatched bit at 1 before its dispatch" \
+    RELEASE=21 FAULTS=1 DSP_STALLS=1 INITS=0 SEQ_CHOICES=2
 fi
 
 # MUTANTS
@@ -166,6 +170,7 @@ fi
 if [ "$variants" -eq 1 ]; then
   run pipeline_b1_slow rpl_pipeline.m off "$model_limit" pass BYPASS_ENTRIES=1 FULL_RATE=0
   run pipeline_both_stalls rpl_pipeline.m off "$model_limit" pass DSP_STALLS=1 CD_STALLS=1 SEQ_CHOICES=2
+  run pipeline_init_held_head rpl_pipeline.m off "$model_limit" pass INITS=1 FAULTS=1 DSP_STALLS=1 PACKETS=2 SEQ_CHOICES=2
 fi
 
 echo "$passed passed, $failed failed"
