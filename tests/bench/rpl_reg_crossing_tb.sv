@@ -18,6 +18,7 @@ module rpl_reg_crossing_tb;
   // CLOCKS
   realtime core_period    = 1.176;
   realtime reg_period     = 5.0;
+  real     reg_cycles     = 0.0;           // reg_clk period in core_clk periods, if given
   int      reg_jitter_ps  = 0;
   realtime core_rise_time = -1.0;
   realtime reg_rise_time  = -1.0;
@@ -36,9 +37,17 @@ module rpl_reg_crossing_tb;
   // reg_clk is set a few tens of picoseconds off 5.0 ns, or jittered about it, so that its
   // edges slide across the core_clk cycle. At exactly 5.0 ns and 1 GHz every access would meet
   // the synchronisers at one phase.
+  // At 5.0 ns and 1 GHz the edge that catches the acknowledge also comes one to two core_clk
+  // cycles after it changes, whatever the phase, because the core answers a whole number of
+  // cycles after the request. A period of a little over four core_clk periods stands in for a
+  // request synchroniser that loses an edge to metastability and brings that edge within the
+  // cycle. Such a run is faster than the 200 MHz of the interface.
   initial begin
     realtime this_period;
+    void'($value$plusargs("period_ns=%f", core_period));
     void'($value$plusargs("reg_period_ns=%f", reg_period));
+    if ($value$plusargs("reg_period_cycles=%f", reg_cycles))
+      reg_period = reg_cycles * core_period;
     void'($value$plusargs("reg_jitter_ps=%d", reg_jitter_ps));
     #(1.373);
     forever begin
@@ -119,6 +128,8 @@ module rpl_reg_crossing_tb;
 
   int request_bins[PHASE_BINS];                // reg_clk edge that passes the request to the core
   int ack_bins[PHASE_BINS];                    // reg_clk edge that catches the core's acknowledge
+  int age_bins[PHASE_BINS];                    // age of the acknowledge at that edge, under a cycle
+  int ages_older = 0;                          // a core_clk cycle or more
   int access_edges[int];                       // ordinary accesses by edges to reg_ack
   int init_edges[int];                         // SA_INIT writes by edges to reg_ack
 
@@ -267,7 +278,7 @@ module rpl_reg_crossing_tb;
       fail("pd_ready high while ENABLE is clear");
 
     // parser
-    if (!pd_open && traffic_on)
+    if (!pd_open)
       next_descriptor();
     bus.pd_valid = pd_open;
     if (pd_open)
@@ -329,7 +340,8 @@ module rpl_reg_crossing_tb;
       pd_open   = 1;
       return;
     end
-    if (send_queue.size() == 0 && chance(60)) begin
+    // a copy still queued when the traffic stops is sent in the drain
+    if (send_queue.size() == 0 && traffic_on && chance(60)) begin
       sa     = traffic_sa[$urandom_range(TRAFFIC_SAS - 1, 0)];
       choice = $urandom_range(99, 0);
       if (choice < 12 && passed_seq[sa].size() > 0) begin
@@ -514,6 +526,8 @@ module rpl_reg_crossing_tb;
       access_edges[edges]++;
     if (edges >= 2)
       ack_bins[phase_bin(edge_time[edges - 2])]++;
+    if (!is_init && edges >= 2)
+      bin_age(edge_time[1], edge_time[edges - 2]);
 
     // return to idle, holding reg_rdata while reg_ack is high
     bus.reg_req   = 1'b0;
@@ -530,6 +544,24 @@ module rpl_reg_crossing_tb;
     if (edges > 6)
       fail($sformatf("reg_ack fell %0d reg_clk edges after reg_req was sampled low, bound 6", edges));
   endtask
+
+  // The core raises the acknowledge of an ordinary access at the third core_clk edge after the
+  // one that first samples the request level, as the access bound of the interface counts it
+  // without an edge lost to metastability.
+  function automatic void bin_age(realtime launch, realtime caught);
+    int     launch_phase;
+    longint age_ps;
+    longint period_ps;
+    period_ps    = longint'(core_period * 1000.0);
+    launch_phase = phase_ps(launch);
+    if (launch_phase == 0)
+      return;
+    age_ps = longint'((caught - launch) * 1000.0) - (period_ps - launch_phase) - 3 * period_ps;
+    if (age_ps >= period_ps)
+      ages_older++;
+    else if (age_ps > 0)
+      age_bins[int'(age_ps * PHASE_BINS / period_ps)]++;
+  endfunction
 
   task automatic reg_write(bit [15:0] address, bit [31:0] wdata);
     bit [31:0] rdata;
@@ -687,12 +719,16 @@ module rpl_reg_crossing_tb;
   task automatic finish_run();
     int request_seen;
     int ack_seen;
+    int ages_seen;
     int min_phases;
+    int min_ages;
     if (finished)
       return;
     finished = 1;
     min_phases = PHASE_BINS;
+    min_ages   = 0;
     void'($value$plusargs("min_phases=%d", min_phases));
+    void'($value$plusargs("min_ack_ages=%d", min_ages));
     request_seen = 0;
     ack_seen     = 0;
     $display("phases within the core_clk cycle (%0d bins of %0.1f ps): request passed, acknowledge caught",
@@ -703,6 +739,20 @@ module rpl_reg_crossing_tb;
       request_seen += request_bins[i] > 0;
       ack_seen     += ack_bins[i] > 0;
     end
+    ages_seen = 0;
+    $display("age of the acknowledge at the edge that catches it, ordinary accesses (%0d bins of %0.1f ps)",
+             PHASE_BINS, core_period * 1000.0 / PHASE_BINS);
+    for (int i = 0; i < PHASE_BINS; i++) begin
+      $display("  %4.0f to %4.0f ps  %5d", core_period * 1000.0 * i / PHASE_BINS,
+               core_period * 1000.0 * (i + 1) / PHASE_BINS, age_bins[i]);
+      ages_seen += age_bins[i] > 0;
+    end
+    $display("  a cycle or more    %5d", ages_older);
+    note($sformatf("acknowledge ages under a cycle seen %0d of %0d, at least %0d needed", ages_seen, PHASE_BINS,
+                   min_ages));
+    if (ages_seen < min_ages)
+      fail($sformatf("the acknowledge was caught at %0d of %0d ages under a core_clk cycle, fewer than %0d", ages_seen,
+                     PHASE_BINS, min_ages));
     foreach (access_edges[edges])
       $display("ordinary accesses acknowledged after %0d edges: %0d", edges, access_edges[edges]);
     foreach (init_edges[edges])
@@ -748,6 +798,8 @@ module rpl_reg_crossing_tb;
     void'($urandom(seed));
     void'($value$plusargs("period_ns=%f", core_period));
     void'($value$plusargs("reg_period_ns=%f", reg_period));
+    if ($value$plusargs("reg_period_cycles=%f", reg_cycles))
+      reg_period = reg_cycles * core_period;
     note($sformatf("register crossing: core period %0.3f ns, reg period %0.3f ns, jitter %0d ps, seed %0d",
                    core_period, reg_period, reg_jitter_ps, seed));
 
