@@ -13,7 +13,10 @@ def = "$layout/final.def"
 gds = "$layout/final.gds"
 
 # EXTRA BENCH
-# The two extra benches of release 2.1 (see its settings), on the patched copy.
+# The two extra benches of release 2.1 (see its settings), on the patched copy. The register
+# crossing bench has a third run here, with reg_clk at 4.04 core_clk periods. It stands in for a
+# request synchroniser that loses an edge, so that the acknowledge is also caught less than a
+# core_clk cycle after it changes, and fails unless every tenth of that cycle is seen.
 [[extra_bench]]
 top = "rpl_rob_retire_tb"
 files = [
@@ -36,7 +39,11 @@ files = [
   "build/eco/src/tests/bench/rpl_reg_crossing_tb.sv",
 ]
 inc = ["build/eco/src/tb"]
-plusargs = ["+reg_period_ns=5.038 +seed=1", "+reg_period_ns=5.0 +reg_jitter_ps=100 +seed=2"]
+plusargs = [
+  "+reg_period_ns=5.038 +seed=1",
+  "+reg_period_ns=5.0 +reg_jitter_ps=100 +seed=2",
+  "+reg_period_cycles=4.04 +min_ack_ages=10 +seed=3",
+]
 
 # FROZEN
 # Release 2.2 changes metal and vias alone: the cells of the rebuilt 2.1 layout stay in their
