@@ -485,3 +485,13 @@ eco-paths: $(ECO_PATHS_SPEF_21) $(ECO_LAYOUT)/final.def $(HANDOFF_SEQ_LIBS) $(su
 	  done; \
 	done; \
 	exit $$status
+
+# HAND-OFF VIEWS OF RELEASE 2.2
+# The views of the changed layout, with the same rules as those of 2.1, in build/eco/handoff. The
+# read-back compares with the 2.2 sign-off runs.
+ECO_HANDOFF_VARS = LAYOUT_DIR=$(ECO_LAYOUT) HANDOFF_DIR=$(ECO_DIR)/handoff \
+  HANDOFF_SIGNOFF=$(SIGNOFF_OUT)/rpl_engine_eco HANDOFF_SIGNOFF_1GHZ=$(SIGNOFF_OUT)/rpl_engine_eco_1ghz
+
+.PHONY: eco-handoff eco-handoff-check eco-handoff-readback
+eco-handoff eco-handoff-check eco-handoff-readback: eco-%: $(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/final.gds
+	$(MAKE) --no-print-directory $(ECO_LAYOUT_OLD) $* $(ECO_HANDOFF_VARS)

@@ -110,8 +110,7 @@ Order and counts
 Every descriptor accepted on ``pd_*`` is released exactly once on ``cd_*``, in
 the order of acceptance, unless a core reset removes it first. A descriptor
 that passes the pre-check is dispatched exactly once on ``dsp_*``, in the same
-order, and before its release unless a lane fault completes it first (see
-Where requests meet). Rejected descriptors are not dispatched, and an SA
+order, and before its release. Rejected descriptors are not dispatched, and an SA
 init can flush a packet before or after its dispatch. The release says which,
 in the dispatched bit of the commit descriptor.
 
@@ -218,9 +217,11 @@ code name             dispatched meaning
 
 Where REPLAY and DUPLICATE both apply, the engine gives REPLAY.
 
-The dispatched bit is 1 exactly when the packet passed the pre-check, so it has
-been or will be transferred on ``dsp_*``, and 0 when it is never transferred. A
-packet with the bit at 1 is released only after its lane result has come back.
+The dispatched bit is 1 exactly when the packet passed the pre-check, and 0
+when it is never transferred on ``dsp_*``. A packet with the bit at 1 was
+transferred on ``dsp_*`` before its release and is released only after its
+lane result has come back. Releases before 2.2 (ID 0x52504C02 and lower) kept
+this order except after a lane fault, see Where requests meet.
 The engine guarantees that it took that result at least 2B + 4 ``core_clk``
 edges before the edge of the release transfer (8 edges at B = 2). It does not
 see the lane's output to the packet buffer, so the order of a lane's output and
@@ -354,7 +355,7 @@ reset. The register port's own reset clears none of them.
 ======= ========== ====== ============== ==============================================
 offset  name       access reset value    content
 ======= ========== ====== ============== ==============================================
-0x0000  ID         RO     0x52504C02     identification word, release 1.1
+0x0000  ID         RO     0x52504C03     identification word, release 2.2
 0x0004  CONTROL    RW     0x00000000     bit 0 ENABLE, other bits read 0
 0x0008  STATUS     mixed  0x00000000     bit 0 SWEEP_DONE (RO), bit 1 RESULT_ERROR
                                          (W1C), bit 2 RESULT_CONFLICT (W1C)
@@ -370,7 +371,10 @@ read-only registers and bits are ignored. Unused bits read 0.
 
 ID. Release 1.0 read 0x52504C01 and drove bit 12 of the commit descriptor to
 0. A packet buffer that must work with both releases uses the dispatched bit
-from ID 0x52504C02 on. ID values compare as numbers, and later releases read
+from ID 0x52504C02 on. Releases 1.1 to 2.1 read 0x52504C02 and could release a
+packet with the bit at 1 before its dispatch after a lane fault. Release 2.2
+reads 0x52504C03, from which on the bit at 1 always means that the dispatch came
+before the release. ID values compare as numbers, and later releases read
 higher values.
 
 ENABLE. ``pd_ready`` stays low until the reset sweep has ended and ENABLE is 1.
@@ -552,11 +556,11 @@ register or port. The bench takes any outcome marked as free.
        Otherwise the results are dropped and RESULT_ERROR is set as well.
        A packet whose dispatch word still waits behind a low ``dsp_ready``
        counts as waiting. A conflict on its tag, which only a lane fault can
-       give because the tag has not been sent, completes it, and it is
-       released as RESULT_CONFLICT with the dispatched bit at 1 and
-       dispatched after its release once ``dsp_ready`` rises. This is the one
-       case in which a packet is dispatched after its release, and its lane
-       output then comes after the release as well.
+       give because the tag has not been sent, completes it. It then waits
+       at the head of the reorder buffer until its word has been
+       transferred on ``dsp_*``, and is released as RESULT_CONFLICT with the
+       dispatched bit at 1 after that transfer. Releases before 2.2 released
+       it first and dispatched it after the release.
    * - Result for a packet flushed by an SA init
      - If the packet was dispatched, its result is taken as usual and the
        packet is released as SA_INIT with the dispatched bit at 1. It is not
@@ -582,7 +586,10 @@ register or port. The bench takes any outcome marked as free.
    * - Back-pressure on ``dsp_ready``
      - Dispatch stops with ``dsp_valid`` and ``dsp_data`` held. The pre-check
        stops taking descriptors, ``pd_ready`` falls, and nothing is lost or
-       reordered. Lane results and commits go on.
+       reordered. Lane results and commits go on, except that the packet at
+       the head of the reorder buffer does not start its commit while its
+       own dispatch word waits. Without a lane fault that packet has no
+       result yet and could not start anyway.
    * - Back-pressure on ``cd_ready``
      - Releases stop with ``cd_valid`` and ``cd_data`` held. Commits stop
        starting once the release queue is full, the tags fill up, and

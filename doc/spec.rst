@@ -392,10 +392,20 @@ later keeps its REPLAY or DUPLICATE code and gets 0 as well.
 
 The entry waits for its result from P4, while its word may still be in the
 dispatch queue. A lane fault that returns the tag on two lanes in that time
-completes the entry as a conflict, and the packet is then released with the
-bit at 1 before its word leaves, as the interface states under Where requests
-meet. Holding such a packet until its word has left would need a sent flag per
-entry, set at the ``dsp_*`` transfer.
+completes the entry as a conflict. Up to release 2.1 the packet was then
+released with the bit at 1 before its word left. From release 2.2 the head
+does not start its commit while its tag is in a valid word of the queue
+(``head_start & ~hold``), so the packet waits at the head until the word's
+``dsp_*`` transfer and the bit at 1 always follows the dispatch. ``hold`` is
+true when a word is valid and its 7-bit tag equals the ROB head pointer. A
+word is valid as ``queue_count[1] | (queue_count[0] & (queue_head == s))``,
+which also counts both words at a count of 3, a state the queue never
+reaches. The valid terms are needed because a word keeps its contents after
+its transfer and P3 writes the tail word for rejects too (design review,
+items J2 and M1). ``hold`` is also high in ordinary back-pressure while the
+head's word waits, but the head then has no result and cannot start anyway.
+Release 2.2 builds this from the 2.1 spares in the metal layers alone (Sizing
+case F2).
 
 The bit is registered with the disposition at the end of C0 (``c1_dispatched``)
 and travels beside it through C1, C2, C3 and the control stages C4 to C(w-1).
