@@ -1081,6 +1081,52 @@ clusters' worth of cells, among them every strong driver of those clusters.
 The grid could carry it only by emptying them. Release 2.1 keeps the 2.0
 function, and F2 stays open as in 2.0.
 
+As built in release 2.2
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.2 carries the two-word fix in the metal layers. The plan
+(``eco/plan.tsv``) took 51 spares in nine clusters, against the 36 of the
+estimate, and the ID bit one more gate, an OR2 in cluster 00 that is counted
+with them. The difference comes from the cells that a cluster holds: with one
+XOR2 and one XNOR2 a cluster, the other two compares of each pair are built
+from NOR2 with AOI21 and from NAND2 with OAI21, and the far word bits and the
+queue head pointer get a repeater beside the queue, so that no tapped net
+grows a long branch.
+
+* Seven head bits leave the ROB head's band on four BUFx4 and three INVx4
+  (clusters 18, 21, 22, 23), and the two count bits on two BUFx2 (18, 23).
+* Clusters 15, 14 and 19 beside the queue words each compare two head bits
+  against both words and reduce the pair with OR2. Cluster 12 compares bit 6
+  and forms the valid terms.
+* Cluster 14 forms ``hold`` with OR3 and OAI22 and sends ``~hold`` back once,
+  145 um on an INVx4. In cluster 21 two AND2 gate the two start gates that
+  synthesis built, and a NAND2 gives the C1 clock gate's enable the inverted
+  start directly.
+
+============ ===== ===== ====================================================
+cluster      used  left  cells used
+============ ===== ===== ====================================================
+00           1     34    OR2
+12           7     26    XOR2, XNOR2, INVx2, OAI21, OAI22, 2 NAND2
+14           11    22    XOR2, XNOR2, NOR2, AOI21, NAND2, OAI21, 2 OR2, OR3,
+                         OAI22, INVx4
+15           11    22    XOR2, XNOR2, NOR2, AOI21, NAND2, OAI21, 2 OR2,
+                         BUFx4, INVx4, INVx2
+18           3     30    BUFx4, INVx4, BUFx2
+19           9     24    XOR2, XNOR2, NOR2, AOI21, NAND2, OAI21, 2 OR2, OR3
+21           5     28    BUFx4, INVx4, 2 AND2, NAND2
+22           1     32    BUFx4
+23           3     30    BUFx4, INVx4, BUFx2
+============ ===== ===== ====================================================
+
+1,075 spares are left, 25 clusters untouched. The change added 2,544 um of
+wire on 89 nets (2.1 mm estimated), the longest leg 145 um (228 um estimated),
+all long legs on M4 and M5. The estimate's +66 ps on the compare path did not
+hold: the C1 clock gate is clocked at the root of the tree, 160 ps ahead of
+the ROB head's flops, and its path through the compare came out at +6.6 ps at
+1 GHz, with +131.2 ps in 2.1 (run e02). The other paths through the start
+keep +51 ps or more.
+
 Share of the spares
 ~~~~~~~~~~~~~~~~~~~
 
