@@ -645,7 +645,8 @@ already fixed in it. They are kept here with the run or test that covers each.
      - serious
      - The case in the specification (Floorplan, Spare cells) compares only
        queued words, with the count and the head pointer as valid terms.
-     - none, paper case only
+     - in 2.2: test=review_cases (stale dispatch words), seen to fail on a
+       copy of the patched RTL without the head pointer's term
    * - J3
      - The spare reach was set from wire RC alone, about three times too far
        for an x1 spare, which adds about 1 ps per um at SS.

@@ -555,12 +555,13 @@ register or port. The bench takes any outcome marked as free.
        is released as RESULT_CONFLICT, whatever the verdicts and echoes.
        Otherwise the results are dropped and RESULT_ERROR is set as well.
        A packet whose dispatch word still waits behind a low ``dsp_ready``
-       counts as waiting. A conflict on its tag, which only a lane fault can
-       give because the tag has not been sent, completes it. It then waits
-       at the head of the reorder buffer until its word has been
-       transferred on ``dsp_*``, and is released as RESULT_CONFLICT with the
-       dispatched bit at 1 after that transfer. Releases before 2.2 released
-       it first and dispatched it after the release.
+       counts as waiting. Only a lane fault can return its tag, because the
+       tag has not been sent. Such a result completes the packet, as
+       RESULT_CONFLICT for two or more lanes or with the verdict of a single
+       result whose echoes match, but the packet is released only after its
+       word has been transferred on ``dsp_*``, with the dispatched bit at 1.
+       The packets behind it wait with it. Releases before 2.2 released it
+       first and dispatched it after the release.
    * - Result for a packet flushed by an SA init
      - If the packet was dispatched, its result is taken as usual and the
        packet is released as SA_INIT with the dispatched bit at 1. It is not
@@ -570,6 +571,12 @@ register or port. The bench takes any outcome marked as free.
        behind a low ``dsp_ready`` is not taken back. It is dispatched once
        ``dsp_ready`` rises, in order, even after ``reg_ack`` rose, and is
        released as SA_INIT with the dispatched bit at 1 after its result.
+   * - SA init against a packet held until its dispatch
+     - A packet that a lane fault has completed while its word waits behind
+       a low ``dsp_ready`` does not delay an SA init of its SA, which is
+       acknowledged within its bound. The packet is released as SA_INIT with
+       the dispatched bit at 1 once its word has been dispatched, which can
+       be after ``reg_ack`` rose.
    * - Counter read against an increment
      - A read performed in the same core cycle as an increment returns the
        value before it. Seen from the port, a read returns a count at least

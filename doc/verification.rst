@@ -480,3 +480,30 @@ a run of the coverage and mutant checks of the 1 GHz configuration on the
 same draw (v01), mutant 22 was caught by ``rpl_rob_retire_tb.laps=2``, which
 makes 29 of 30; the release bars count the main bench alone (28 of 30). The
 extra bench does not kill mutants 7 and 108.
+
+Release 2.2
+-----------
+
+Release 2.2 changes the RTL, the bench and the reference model by patches that
+``make eco-src`` applies to a copy, since the bench and model files are locked.
+The bench checks at every release that a packet with the dispatched bit at 1
+was transferred on ``dsp_*`` at an earlier edge, and it fails on the 2.1 RTL.
+``test=review_cases`` has the lane faults on a queued word, now expecting the
+release after the dispatch, and a stale dispatch word that must not hold the
+head; ``test=backpressure`` holds the head under a long ``dsp_ready`` stall
+with ``cd_ready`` back-pressure and an SA init of the held packet's SA;
+``test=commit_patterns`` retires every entry twice. The reference model takes
+a single result with matching echoes on the word held on ``dsp_*`` as it takes
+a conflict. The figures, the probes and the survivors are in ``runs/v03.rst``.
+
+The pipeline model has a constant for the release and the invariant that a
+packet released with the bit at 1 was dispatched first, which the 2.1 setting
+must fail. The crossing bench of the 2.2 settings has a third run at 4.04 core
+periods, the only one that meets the acknowledge within a core cycle at 1 GHz.
+
+What stays open: the main bench injects lane faults only on the word shown on
+``dsp_*``, so a fault on the second queued word is covered by the pipeline
+model alone; the SA init against a held head is in the model only in its
+variants, with two packets; the third crossing run clocks ``reg_clk`` faster
+than the interface allows; the four-state run and the planted RTL fault of the
+2.2 configurations read the 2.1 RTL.
