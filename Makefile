@@ -403,7 +403,7 @@ ECO_LAYOUT_OLD  = -o $(ECO_LAYOUT)/final.def -o $(ECO_LAYOUT)/final.gds -o $(ECO
 
 .PHONY: eco-own-checks eco-layout-targets eco-gds-layers eco-scan-shift eco-spare-check eco-spare-check-probes
 
-eco-own-checks: eco-layout-targets eco-gds-layers eco-scan-shift eco-equiv-final eco-spare-check eco-route-check
+eco-own-checks: eco-layout-targets eco-gds-layers eco-scan-shift eco-equiv-final eco-spare-check eco-route-check eco-gds-diff
 
 eco-layout-targets: $(ECO_LAYOUT)/final.def
 	$(MAKE) --no-print-directory $(ECO_LAYOUT_OLD) layout-targets $(ECO_LAYOUT_VARS)
@@ -495,3 +495,46 @@ ECO_HANDOFF_VARS = LAYOUT_DIR=$(ECO_LAYOUT) HANDOFF_DIR=$(ECO_DIR)/handoff \
 .PHONY: eco-handoff eco-handoff-check eco-handoff-readback
 eco-handoff eco-handoff-check eco-handoff-readback: eco-%: $(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/final.gds
 	$(MAKE) --no-print-directory $(ECO_LAYOUT_OLD) $* $(ECO_HANDOFF_VARS)
+
+# GDS LAYERS AGAINST 2.1
+# A metal-only change may cut metal and via masks alone. Every layer of the changed GDS is
+# compared with the 2.1 GDS, flattened, and the metal and via layers that differ are the masks
+# that release 2.2 cuts. Any other layer that differs, or the first metal inside a standard
+# cell, fails.
+ECO_LAYER_PROPERTIES := $(KIT_PLATFORM)/KLayout/asap7.lyp
+
+.PHONY: eco-gds-diff eco-gds-diff-probes eco-drc-windows
+
+eco-gds-diff: $(ECO_LAYOUT)/final.gds
+	mkdir -p $(ECO_CHECKS_DIR)
+	$(PYTHON_EXE) scripts/gds_layer_diff.py $(LAYOUT_21)/final.gds $(ECO_LAYOUT)/final.gds \
+	  --layers $(ECO_LAYER_PROPERTIES) > $(ECO_CHECKS_DIR)/gds_diff.log 2>&1; \
+	  status=$$?; grep -E '^(ok|FAIL)|differs' $(ECO_CHECKS_DIR)/gds_diff.log; exit $$status
+
+# The comparison seen to fail on the changed GDS with a square added on the active layer, and
+# with a square added to the first metal of one standard cell, so that each of its 14
+# placements changes. The spoiled copies are deleted afterwards.
+eco-gds-diff-probes: $(ECO_LAYOUT)/final.gds
+	mkdir -p $(ECO_CHECKS_DIR)
+	$(PYTHON_EXE) tests/layout/spoil_gds.py $(ECO_LAYOUT)/final.gds $(ECO_CHECKS_DIR)/final_active.gds 11/0
+	if $(PYTHON_EXE) scripts/gds_layer_diff.py $(LAYOUT_21)/final.gds $(ECO_CHECKS_DIR)/final_active.gds \
+	    --layers $(ECO_LAYER_PROPERTIES) > $(ECO_CHECKS_DIR)/gds_diff_active.log 2>&1; then \
+	  echo "GDS comparison passed a square on the active layer: MISSED"; exit 1; fi
+	grep -H '^FAIL' $(ECO_CHECKS_DIR)/gds_diff_active.log
+	$(PYTHON_EXE) tests/layout/spoil_gds.py $(ECO_LAYOUT)/final.gds $(ECO_CHECKS_DIR)/final_cell_m1.gds 19/0 \
+	  --cell INVx13_ASAP7_75t_L
+	if $(PYTHON_EXE) scripts/gds_layer_diff.py $(LAYOUT_21)/final.gds $(ECO_CHECKS_DIR)/final_cell_m1.gds \
+	    --layers $(ECO_LAYER_PROPERTIES) > $(ECO_CHECKS_DIR)/gds_diff_cell_m1.log 2>&1; then \
+	  echo "GDS comparison passed a change of the first metal inside a cell: MISSED"; exit 1; fi
+	grep -H '^FAIL' $(ECO_CHECKS_DIR)/gds_diff_cell_m1.log
+	rm -f $(ECO_CHECKS_DIR)/final_active.gds $(ECO_CHECKS_DIR)/final_cell_m1.gds
+
+# DRC WINDOWS OF THE CHANGED NETS
+# The die windows that the rerouted nets cross, and how many of them the DRC runs in
+# ECO_DRC_RUNS (their drc folders) have judged. A folder whose run ended before its verdict fails.
+ECO_DRC_RUNS ?= $(wildcard $(SIGNOFF_OUT)/eco_drc_seed*/drc)
+
+eco-drc-windows: $(ECO_LAYOUT)/final.def
+	mkdir -p $(ECO_CHECKS_DIR)
+	$(PYTHON_EXE) scripts/net_drc_windows.py $(ECO_LAYOUT)/final.def --nets $(ECO_LAYOUT)/touched_nets.txt \
+	  $(ECO_DRC_RUNS) --json $(ECO_CHECKS_DIR)/drc_windows.json

@@ -1,19 +1,24 @@
 """Die windows that a sign-off DRC run checked, from the window clips in its drc folder.
 
-Each clip holds the shapes near one window, with the straps and rails through it whole in
-their length and cut to the window across it. The centre of the layers that run the die's
-height gives the column, and that of the layers that run its width gives the row. A clip that maps to no window, or two clips
-that map to the same one, fail the tally.
+A clip holds every wire, via and pin that touches its window widened by MARGIN_UM, each whole,
+and the tap cell nearest to the window. The window is the one cell of the grid whose widened box
+touches every wire, via and pin of the clip. A clip that fits no window or more than one, or two
+clips on the same window, fail the tally.
 """
 import argparse
 import json
+import math
 import pathlib
-import statistics
 import sys
 
 import klayout.db as db
 
-BOUNDARY = (235, 0)
+MARGIN_UM = 0.6
+TOLERANCE_UM = 0.002
+
+# Layers of M2 and V1 upwards
+# The tap cell in a clip may lie far outside the window, and it has nothing above M1.
+WIRING = {21} | {10 * level for level in range(2, 10)} | {10 * level + 5 for level in range(2, 10)}
 
 
 def window_of(path, columns, rows):
@@ -22,26 +27,25 @@ def window_of(path, columns, rows):
     top = layout.top_cell()
     die = top.dbbox()
     width, height = die.width() / columns, die.height() / rows
-    xs, ys = [], []
+    lowest_top = lowest_right = math.inf
+    highest_bottom = highest_left = -math.inf
     for index in layout.layer_indexes():
-        info = layout.get_info(index)
-        if (info.layer, info.datatype) == BOUNDARY:
+        if layout.get_info(index).layer not in WIRING:
             continue
-        region = db.Region(top.begin_shapes_rec(index))
-        if region.is_empty():
-            continue
-        extent = region.bbox().to_dtype(layout.dbu)
-        if extent.height() > die.height() / 2 and extent.width() < 2 * width:
-            xs.append(extent.center().x)
-        if extent.width() > die.width() / 2 and extent.height() < 2 * height:
-            ys.append(extent.center().y)
-    if not xs or not ys:
-        sys.exit(f"drc windows: {path} has no strap or rail through its window")
-    column = int(statistics.median(xs) / width)
-    row = int(statistics.median(ys) / height)
-    if not (0 <= column < columns and 0 <= row < rows):
-        sys.exit(f"drc windows: {path} lies outside the die's grid")
-    return row * columns + column
+        for polygon in db.Region(top.begin_shapes_rec(index)).each():
+            box = polygon.bbox().to_dtype(layout.dbu)
+            lowest_top, lowest_right = min(lowest_top, box.top), min(lowest_right, box.right)
+            highest_bottom, highest_left = max(highest_bottom, box.bottom), max(highest_left, box.left)
+    if lowest_top == math.inf:
+        sys.exit(f"drc windows: {path} has no wire, via or pin above M1")
+    reach = MARGIN_UM + TOLERANCE_UM
+    columns_found = [column for column in range(columns)
+                     if die.left + column * width - reach <= lowest_right and die.left + (column + 1) * width + reach >= highest_left]
+    rows_found = [row for row in range(rows)
+                  if die.bottom + row * height - reach <= lowest_top and die.bottom + (row + 1) * height + reach >= highest_bottom]
+    if len(columns_found) != 1 or len(rows_found) != 1:
+        sys.exit(f"drc windows: {path} fits columns {columns_found} and rows {rows_found} of the die's grid")
+    return rows_found[0] * columns + columns_found[0]
 
 
 def main():
