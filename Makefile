@@ -389,7 +389,7 @@ eco-plan-equiv: $(ECO_SRC_OK) $(ECO_NETLIST) $(ECO_PLAN) scripts/eco_plan.py
 # equal, no clock net among them, and the long nets on their layers.
 eco-route-check: $(ECO_LAYOUT)/final.def
 	/usr/bin/python3 scripts/eco_route_diff.py $(LAYOUT_21)/final.def $(ECO_LAYOUT)/final.def \
-	  --touched $(ECO_LAYOUT)/touched_nets.txt --long $(ECO_LAYOUT)/long_nets.txt --layers $(ECO_LONG_LAYERS) \
+	  --touched $(ECO_LAYOUT)/touched_nets.txt --long $(ECO_LAYOUT)/long_nets.txt --layers $(ECO_LONG_LAYERS) --no-extra \
 	  > $(ECO_LAYOUT)/route_diff.txt; status=$$?; grep -vE '^(net|ok)[[:space:]]' $(ECO_LAYOUT)/route_diff.txt; exit $$status
 
 # OWN CHECKS OF RELEASE 2.2
@@ -465,7 +465,8 @@ $(ECO_PATHS_SPEF_21): $(LAYOUT_21)/final.def
 .PHONY: eco-paths
 eco-paths: $(ECO_PATHS_SPEF_21) $(ECO_LAYOUT)/final.def $(HANDOFF_SEQ_LIBS) $(subst _SS_,_FF_,$(HANDOFF_SEQ_LIBS)) \
     scripts/timing/eco_paths.tcl
-	test -f $(ECO_PATHS_SPEF_22) || { echo "eco-paths: no 2.2 parasitics, run make signoff first"; exit 1; }
+	test $(ECO_PATHS_SPEF_22) -nt $(ECO_LAYOUT)/final.def \
+	  || { echo "eco-paths: no 2.2 parasitics newer than the changed layout, run make signoff first"; exit 1; }
 	rm -rf $(ECO_PATHS_DIR)
 	mkdir -p $(ECO_PATHS_DIR)
 	status=0; \
@@ -476,11 +477,12 @@ eco-paths: $(ECO_PATHS_SPEF_21) $(ECO_LAYOUT)/final.def $(HANDOFF_SEQ_LIBS) $(su
 	    sdc=$$([ $$grade = 850 ] && echo constraints/func.sdc || echo constraints/func_1ghz.sdc); \
 	    for corner in SS FF; do \
 	      name=$${release}_$${grade}_$$corner; \
+	      corner_spef=$$(dirname $$spef)/$$corner.spef; \
 	      libs="$$([ $$corner = SS ] && echo '$(call handoff_libs,SS)' || echo '$(call handoff_libs,FF)')"; \
 	      ECO_LABEL=$$release ECO_GRADE=$$grade ECO_CORNER=$$corner ECO_LIBS="$$libs" ECO_NETLIST=$$netlist \
-	      ECO_SPEF=$$spef ECO_SDC=$$sdc ECO_OUT=$(ECO_PATHS_DIR)/$$name.tsv ECO_REPORT=$(ECO_PATHS_DIR)/$$name.rpt \
+	      ECO_SPEF=$$corner_spef ECO_SDC=$$sdc ECO_OUT=$(ECO_PATHS_DIR)/$$name.tsv ECO_REPORT=$(ECO_PATHS_DIR)/$$name.rpt \
 	        sta -no_init -threads 2 -exit scripts/timing/eco_paths.tcl > $(ECO_PATHS_DIR)/$$name.log 2>&1 || status=1; \
-	      grep -h '^ECO paths' $(ECO_PATHS_DIR)/$$name.log; \
+	      grep -h '^ECO path' $(ECO_PATHS_DIR)/$$name.log; \
 	    done; \
 	  done; \
 	done; \

@@ -210,6 +210,10 @@ def main():
             else:
                 faults.append("plan row of unknown kind %s" % kind)
         for name, connections in used.items():
+            master = components.get(name, ("?",))[0]
+            for pin, direction in pins_of[master].items():
+                if direction in ("INPUT", "OUTPUT") and pin not in connections:
+                    faults.append("%s %s is used but its pin %s is not in the plan" % (name, master, pin))
             for pin, reference in connections.items():
                 want = planned_net(reference)
                 have = pin_net.get((name, pin))

@@ -78,6 +78,7 @@ def main():
     parser.add_argument("--share", type=float, default=0.8, help="least share of a long net on --layers")
     parser.add_argument("--dbu", type=float, default=1000.0)
     parser.add_argument("--ignore", nargs="*", default=[], help="DEF sections left out of the comparison")
+    parser.add_argument("--no-extra", action="store_true", help="fail on a changed net that the plan did not touch")
     args = parser.parse_args()
 
     start_header, start = read_def(args.start)
@@ -100,8 +101,8 @@ def main():
     extra = [name for name in changed if name not in touched]
     clocks = [name for name in changed if "USE CLOCK" in (end_nets.get(name) or start_nets[name])[0]]
     print(f"nets changed: {len(changed)} ({len(changed) - len(extra)} touched by the plan, {len(extra)} extra)")
-    if extra and not touched:
-        print(f"FAIL {len(extra)} nets differ where none may")
+    if extra and (args.no_extra or not touched):
+        print(f"FAIL {len(extra)} nets changed that the plan did not touch")
         status = 1
     for name in changed:
         kind = "touched" if name in touched else "extra"
