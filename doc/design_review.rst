@@ -935,17 +935,19 @@ it.
      - serious
      - A signature search of the start netlist finds every net equal to the
        start node (three, and two complements). A second AND2 gates the copy.
-     - ``make eco-plan-equiv`` and ``make eco-equiv-final`` (equivalent on the
-       final plan, no verdict on the first), test=review_cases at gate level
-       in sign-off's netlist simulation
+     - ``make eco-equiv-final`` (equivalent on the final layout; the first
+       plan's netlist gave no verdict, exit 2), test=review_cases at gate
+       level in sign-off's netlist simulation
    * - N2
      - The first plan missed the 1 GHz setup by 92.8 ps at the C1 clock gate:
        three long legs, three head bits on BUFx2, partial matches on x1
        drivers.
      - serious
-     - The compare stands beside the queue words, every long leg has a
-       BUFx4 or INVx4, the result comes back once, and the C1 gate's enable
-       takes a NAND2 of its own. Three plans were timed (``runs/e02.rst``).
+     - The compare stands beside the queue words, every head bit leg and the
+       return leg have a BUFx4 or INVx4, the result comes back once, and the
+       C1 gate's enable takes a NAND2 of its own. Four plans were timed
+       (``runs/e02.rst``); the last keeps +6.6 ps at 1 GHz, 13.4 ps short of
+       the 20 ps aim.
      - ``signoff run ... --only slack`` on each plan, the release runs
    * - N3
      - The bench and the model were not patched, so the 2.2 bench failed on
@@ -973,7 +975,7 @@ it.
        clock rule's double spacing, at a few places (12 in the first plan).
      - minor
      - Accepted: sign-off judges the LEF spacing, and the clock nets' wires
-       are unchanged. The final route reports two such places.
+       are unchanged. The final route reports eight such places.
      - the router's log of ``make eco``
    * - N7
      - The long-net rule took whole existing nets, and moved their old
@@ -1011,4 +1013,86 @@ it.
      - minor
      - Updated with the release.
      - none
+
+Release 2.2 review, the result
+==============================
+
+A second reader, who had not written the change either, read the result
+before the release: the plan, the stage, the changed layout against 2.1, the
+own checks' logs, and sign-off's timing of the layout at both grades, with a
+comparison of the two GDS files and timing sessions of their own. No
+sign-off, DRC, LVS or simulation was run by the reader.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - P1
+     - At the first commit of the plan's answer the bench and model patches
+       were named but not committed, and the 2.2 bench failed three runs.
+     - serious
+     - Committed before the release run.
+     - v03, the release runs
+   * - P2
+     - The C1 clock gate's enable keeps +6.6 ps at 1 GHz, 13.4 ps short of
+       the 20 ps aim that the spares were sized for, and no document said so.
+     - minor
+     - Stated in the specification (As built in release 2.2), the README
+       and the integration notes.
+     - e02, the release runs
+   * - P3
+     - ``make eco-paths`` had not run, timed FF with the SS parasitics, and
+       would have read parasitics older than the layout.
+     - minor
+     - Each corner reads its own parasitics, and the target refuses 2.2
+       parasitics older than the changed layout.
+     - ``make eco-paths`` in the release checkout
+   * - P4
+     - The route difference did not fail on a net that the plan did not
+       touch.
+     - minor
+     - It fails with ``--no-extra``, which the make target gives; seen to
+       fail with nine nets left out of the touched list.
+     - ``make eco-route-check``
+   * - P5
+     - The spare check skipped a pin of a used spare that the plan does not
+       name.
+     - minor
+     - Such a pin fails the check.
+     - ``make eco-spare-check``
+   * - P6
+     - The first plan's fault planted in a copy of the final netlist gave no
+       verdict (exit 2), not a difference.
+     - minor
+     - None: the check fails on it. A real fault can look like a limit of
+       the checker, as the tools notes say.
+     - ``make eco-equiv-final``
+   * - P7
+     - No DRC had run on the changed layout.
+     - minor
+     - The default draws of both release runs and two seeded draws.
+     - the release runs, d04
+   * - P8
+     - Several claims of this document were wrong: long nets on weak
+       drivers (the count, queue head and reduction legs), eight spacing
+       places, not two, and a plan-level proof that was not run.
+     - minor
+     - Corrected above.
+     - none
+   * - P9
+     - The new wires beside clock nets moved clock arrivals by up to 1.9 ps.
+     - note
+     - Timed by sign-off with the new parasitics.
+     - the release runs
+   * - P10
+     - Seven spare types now lie farther than 40 um from the logic at the
+       95th percentile, and clusters 18, 21 and 23 have no BUFx4 left.
+     - note
+     - Stated with the spares left in the specification.
+     - ``make eco-spare-check``
 

@@ -1124,8 +1124,11 @@ wire on 89 nets (2.1 mm estimated), the longest leg 145 um (228 um estimated),
 all long legs on M4 and M5. The estimate's +66 ps on the compare path did not
 hold: the C1 clock gate is clocked at the root of the tree, 160 ps ahead of
 the ROB head's flops, and its path through the compare came out at +6.6 ps at
-1 GHz, with +131.2 ps in 2.1 (run e02). The other paths through the start
-keep +51 ps or more.
+1 GHz, 13.4 ps short of the 20 ps aim, with +131.2 ps in 2.1 (run e02). The
+other paths through the start keep +51 ps or more. The spares left reach less
+far: the nearest cluster with a spare of each type is farther than the 40 um
+of the grid for seven types at the 95th percentile, and clusters 18, 21 and 23
+have no BUFx4 left.
 
 Share of the spares
 ~~~~~~~~~~~~~~~~~~~
