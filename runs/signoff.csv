@@ -31,3 +31,19 @@ rpl_engine_1ghz,synth_cells,67486
 rpl_engine_1ghz,throughput_mpps,500
 rpl_engine_1ghz,timed_endpoints,53414
 rpl_engine_1ghz,wire_length_um,1.26041e+06
+rpl_engine_eco,bench_cycles_per_commit,2
+rpl_engine_eco,bench_precheck_latency_cycles,5
+rpl_engine_eco,cell_area_um2,12781.4
+rpl_engine_eco,core_area_um2,64690.1
+rpl_engine_eco,die_area_um2,65800.2
+rpl_engine_eco,excepted_endpoints,2068
+rpl_engine_eco,exceptions,20
+rpl_engine_eco,hold_slack_ns,0.014486
+rpl_engine_eco,max_delays_ns,6.176
+rpl_engine_eco,period_ns,1.176
+rpl_engine_eco,power_mw,122.703
+rpl_engine_eco,setup_slack_ns,0.182638
+rpl_engine_eco,synth_cells,66664
+rpl_engine_eco,throughput_mpps,425.17
+rpl_engine_eco,timed_endpoints,53414
+rpl_engine_eco,wire_length_um,1.26296e+06
