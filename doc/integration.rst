@@ -9,7 +9,11 @@ out flat with 22 SRAM macros and 83,704 placed cells (release 2.1),
 ports is specified in the *rpl_engine interface* document, and these notes
 cover what the chip needs to place, connect, time, clock, test and supply it.
 
-Every figure below names the run that it comes from. Release 2.1 (r17) adds
+Every figure below names the run that it comes from. Release 2.2 is a
+metal-only change of the 2.1 layout that fixes the lane fault of design review
+F2 (ID 0x52504C03), recorded at both grades on the changed layout (s20 at
+850 MHz, s21 at 1 GHz); the section Release 2.2 gives what changed. Release
+2.1 (r17) adds
 spare cells and kept input buffers to a new layout of the 2.0 function and is
 signed off with the release bars from a clean checkout at both grades (s16 at
 850 MHz, s17 at 1 GHz); the section Release 2.1 gives its figures. Release 2.0
@@ -20,6 +24,82 @@ section Release 2.0 gives its figures. The sections after the Release 1.1 sectio
 describe the views, modes, extraction and constraints, which 2.0 keeps; their
 figures are release 1.0's (r11, s04, h01) or 1.1's (e01, s06, h02), as each
 table names.
+
+Release 2.2
+===========
+
+Release 2.2 is a metal-only change of the 2.1 layout. The cells, their places
+and the fill are 2.1's, and so are the ports, pin shapes, pin order, outline,
+grid, feed points, clock trees and scan chains. 51 spares were rewired and 89
+nets routed again, all in the metal and via layers M1 to M7; no base layer
+changed and no clock net moved.
+
+What changes at the ports
+-------------------------
+
+* The ID register reads 0x52504C03.
+* A packet released with the dispatched bit at 1 was always transferred on
+  ``dsp_*`` before its release. In 2.1 a lane fault on a packet whose word
+  still waited behind a low ``dsp_ready`` released it first. Such a packet now
+  waits at the head of the reorder buffer, and the packets behind it with it,
+  until its word has been dispatched. A packet buffer that must work with 2.1
+  and 2.2 tells them apart by the ID: from 0x52504C03 on, the bit at 1 also
+  means that the dispatch came first.
+* Nothing else changes: dispositions, counts, register map and timing
+  budgets are 2.1's.
+
+The masks
+---------
+
+The change cuts the 13 metal and via masks from M1 to M7. Every other layer of
+the GDS, and the first metal inside the standard cells, equals 2.1's
+(``make eco-gds-diff``). M1 and V1 change only where the router reaches the
+pins of the rewired spares.
+
+Spares
+------
+
+The fix took 51 spares in nine clusters (the specification, As built in
+release 2.2, lists them), among them every BUFx4 of clusters 18, 21 and 23.
+1,075 spares are left, 25 clusters untouched. Seven spare types now lie
+farther than the grid's 40 um from the logic at the 95th percentile.
+
+Figures
+-------
+
+The cells, clock tree, scan chains and grid are 2.1's (83,704 placed cells,
+60.4% utilisation). Timing, power and IR at each grade, from sign-off's own
+extraction of the changed layout:
+
+=====================  ==========================  ==========================
+Figure                 850 MHz (s20)               1 GHz (s21)
+=====================  ==========================  ==========================
+setup, func, SS        +182.6 ps                   +6.6 ps
+hold, func, SS         +27.6 ps                    +27.6 ps
+hold, func, FF         +14.5 ps                    +14.5 ps
+setup, shift, SS       +367.5 ps                   +191.5 ps
+power                  122.7 mW                    143.7 mW
+of it in the macros    110.5 mW (estimate)         129.5 mW (estimate)
+IR drop, worst rail    1.59%                       1.86%
+clock latency, SS      317 ps                      317 ps
+clock skew             47 ps                       47 ps
+clock slew             35 ps                       35 ps
+wire length            1,262,958 um                1,262,958 um
+nets rerouted          89                          89
+DRC violations         0                           0
+mutants, all           96.7%                       96.7%
+mutants, control       95.0%                       95.0%
+=====================  ==========================  ==========================
+
+The ``dsp_*`` outputs keep their 2.1 slack within 0.3 ps; the new compare starts at the ROB
+head pointer and ends at the commit start. At 1 GHz its worst path, into the
+C1 clock gate's enable, keeps +6.6 ps, 13.4 ps short of the closure's 20 ps
+aim, against +131.2 ps in 2.1; the other paths through the commit start keep
++51 ps or more. Hold at every corner is 2.1's. The new wires beside clock nets
+move clock arrivals by under 2 ps.
+
+The hand-off views of 2.2 are built by ``make eco-handoff`` in the form of
+2.1's (run h04).
 
 Release 2.1
 ===========

@@ -61,3 +61,7 @@ r19,1.0 1.1 and 2.0 RTL,make releases in the 2.1 release checkout,,,,,0,,,1.0 1.
 d03,1.1 RTL at 1 GHz (67486 cells),DRC draws on r17,,,,,0,,,default draw (s16 and s17) and seed 5 clean; 207 of 696 windows (29.7%) with a verdict
 r20,1.0 1.1 2.0 and 2.1 RTL,make releases in a clean clone of 45f44b2 with the 2.1 target,,,,,,,,1.0 1.1 2.0 and 2.1 equal to their digests in 4375 s on 8 cores
 c03,1.1 RTL at 1 GHz and the 2.2 RTL patch,.ci/run on a clean clone of 45f44b2 with the release 2.2 bench step,,,,,,,,13 passed and 1 failed (eco-function: 2.1 bench on the 2.2 ID until the bench patch lands) with HOME unset in 20 minutes
+e02,2.2 RTL patch on the 2.1 layout (51 spares),make eco plans 1 to 5 on the development build,6.6,0,14.5,,0,12781.4,60.4,plan 5 (compare beside the queue; NAND2 for the C1 gate enable) meets 1 GHz; plans 1 3 4 at -92.8 -9.0 -7.5 ps
+v03,2.2 RTL patch,bench coverage mutants of both 2.2 configurations and make model,,,,,,,,29 of 30 and 19 of 20 mutants at both grades; dispatched-before-release check fails on 2.1; model invariant fails on 2.1
+s20,2.2 RTL patch on the 2.1 layout,record 850 MHz (signoff --record; after make signoff built 2.1 and the change),182.6,0,14.5,none over physical,0,12781.4,60.4,SIGNOFF PASS (30) in a clean checkout of 79f47e8; frozen base layers: 0 cells changed and 89 nets rerouted
+s21,2.2 RTL patch on the 2.1 layout,record 1 GHz (signoff --record),6.6,0,14.5,none over physical,0,12781.4,60.4,SIGNOFF PASS (30) in the same checkout; 1 GHz setup 13.4 ps short of the 20 ps aim
