@@ -1075,8 +1075,10 @@ sign-off, DRC, LVS or simulation was run by the reader.
    * - P7
      - No DRC had run on the changed layout.
      - minor
-     - The default draws of both release runs and two seeded draws.
-     - the release runs, d04
+     - The default draws of s20 and s21 (clean, the same 140 windows as
+       2.1, 43 of the 92 windows that the changed nets cross). The two
+       seeded draws of the plan were not run.
+     - s20, s21
    * - P8
      - Several claims of this document were wrong: long nets on weak
        drivers (the count, queue head and reduction legs), eight spacing
