@@ -24,7 +24,20 @@ layout files, so that it would not rebuild the changed layout while the 1 GHz
 record run read it; the make of the own checks that it runs did not get the
 ``-o``, found the stage's scripts newer than its outputs and made the change
 again (DEF 7699cb3d... once more, byte for byte), and the own checks then
-passed on it. The first release run of the 1 GHz configuration, which had
+passed on it, the make ending at 11:30 with exit 0::
+
+  ok   utilisation            60.4% of the core (39059.2 um2 of 64690.1 um2), at least 56%
+  ok   gds_layers   rpl_engine: no shape on M8, M9, V7, V8, V9
+  SCAN PASS: 16 chains
+  Verdict: EQUIVALENT (exit 0)      patched RTL's synthesis against the patched RTL, 61 s
+  Verdict: EQUIVALENT (exit 0)      changed netlist against that synthesis, 71 s
+  Spare check: 51 spares used by the change, 11 pins moved
+  Spare check: PASS
+  nets changed: 89 (89 touched by the plan, 0 extra)
+  Route difference: PASS
+  ok   gds_diff   only metal and via layers differ: M1 M2 V1 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7
+
+The first release run of the 1 GHz configuration, which had
 started beside it, lost its GDS while the stage rewrote it (DRC and LVS:
 ``there is no file build/eco/pnr/final.gds``) and was stopped.
 
