@@ -90,25 +90,25 @@ ci:
 
 # SIGN-OFF
 # Release 2.2: the 2.1 layout is rebuilt and checked against its digests, the metal-only change
-# is made on it, and both configurations of 2.2 run side by side, then the own checks on the
-# changed layout, each to its end. make fails if any of them failed. SIGNOFF_FLAGS passes
+# is made on it, and both configurations of 2.2 run one after the other, since two whole runs
+# need more memory than the machine has, then the own checks on the changed layout, each to its
+# end. make fails if any of them failed. SIGNOFF_FLAGS passes
 # --release or --record, not both: a release compares with the record, which a run of its own
 # writes. 'make signoff-2.1' runs the 2.1 configurations and own checks on
 # the 2.1 layout, whose frozen check compares pins and outline with the rebuilt 1.0 layout.
 SIGNOFF_CONFIGS  = $(ECO_CONFIGS)
 SIGNOFF_FLAGS   ?=
-SIGNOFF_CONFIG_CORES ?= 7
+SIGNOFF_CONFIG_CORES ?= 8
 
 signoff: eco eco-src eco-synth
 	mkdir -p $(SIGNOFF_OUT)
-	status=0; pids=""; \
+	status=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  name=$$(basename $$config .toml); \
 	  signoff run $$config $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$$name -j $(SIGNOFF_CONFIG_CORES) \
-	    > $(SIGNOFF_OUT)/$$name.log 2>&1 & pids="$$pids $$!"; \
+	    2>&1 | tee $(SIGNOFF_OUT)/$$name.log; \
+	  grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT)/$$name.log || status=1; \
 	done; \
-	for pid in $$pids; do wait $$pid || status=1; done; \
-	for config in $(SIGNOFF_CONFIGS); do cat $(SIGNOFF_OUT)/$$(basename $$config .toml).log; done; \
 	$(MAKE) --no-print-directory -k eco-own-checks || status=1; \
 	exit $$status
 
