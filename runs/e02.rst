@@ -1,5 +1,5 @@
 e02: release 2.2 as a metal-only change of the 2.1 layout
-========================================================
+=========================================================
 
 Development runs of ``make eco`` in the development build of the 2.1 layout
 (DEF 463d206f..., equal to the 2.1 digests, which the stage checks first).
