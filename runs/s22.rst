@@ -41,4 +41,18 @@ The first release run of the 1 GHz configuration, which had
 started beside it, lost its GDS while the stage rewrote it (DRC and LVS:
 ``there is no file build/eco/pnr/final.gds``) and was stopped.
 
-@@S23@@
+1 GHz, commit 395abd8, started again at 11:20 with nothing left to make, verdict
+at 12:28::
+
+  PASS  lock         3 of 3 items passed, 0 s
+  PASS  frozen       5 of 5 items passed, 683 s
+  PASS  lvs          7 of 7 items passed, 1016 s
+  PASS  drc          3 of 3 items passed, 3785 s
+  PASS  mutants      2 of 2 items passed, 3798 s
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS rpl_engine_eco_1ghz: 31 passed; not applicable: antenna, rebuilt, levels
+
+Every figure equals that of s21. The own checks of this make were still
+running when the session ended; they passed on the same layout in the 850 MHz
+make above. So both 2.2 configurations pass with the release bars, but in two
+makes after the record runs, not in one uninterrupted ``make signoff``.
