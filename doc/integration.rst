@@ -11,9 +11,9 @@ cover what the chip needs to place, connect, time, clock, test and supply it.
 
 Every figure below names the run that it comes from. Release 2.2 is a
 metal-only change of the 2.1 layout that fixes the lane fault of design review
-F2 (ID 0x52504C03), recorded at both grades on the changed layout (s20 at
-850 MHz, s21 at 1 GHz); the section Release 2.2 gives what changed. Release
-2.1 (r17) adds
+F2 (ID 0x52504C03), signed off with the release bars from a clean checkout at
+both grades (s24, whose figures equal the records s20 at 850 MHz and s21 at
+1 GHz); the section Release 2.2 gives what changed. Release 2.1 (r17) adds
 spare cells and kept input buffers to a new layout of the 2.0 function and is
 signed off with the release bars from a clean checkout at both grades (s16 at
 850 MHz, s17 at 1 GHz); the section Release 2.1 gives its figures. Release 2.0

@@ -70,3 +70,4 @@ s22,2.2 RTL patch on the 2.1 layout,sign-off 850 MHz (make signoff; release),182
 c04,1.1 RTL at 1 GHz and the 2.2 patches,.ci/run on a clean clone of 943281d,,,,,,,,14 passed and 0 failed with HOME unset in 1131 s
 e03,2.2 RTL patch on the 2.1 layout,paths of the change (make eco-paths) on 2.1 and 2.2 at both grades,6.6,0,14.5,,,,,compare +6.6 ps at 1 GHz and +182.6 ps at 850 MHz; commit start AND2 +51.7 ps at 1 GHz; hold only gains
 s23,2.2 RTL patch on the 2.1 layout,sign-off 1 GHz (make signoff; release),6.6,0,14.5,none over physical,0,12781.4,60.4,SIGNOFF PASS (31) with --release in the clean checkout of s20 at 395abd8: release 2.2 (record in s22.rst)
+s24,2.2 RTL patch on the 2.1 layout,sign-off of both grades (one make signoff; release),6.6,0,14.5,none over physical,0,12781.4,60.4,SIGNOFF PASS (31) at 850 MHz (setup +182.6 ps) and at 1 GHz in one clean make signoff of a99d5c9 with --release; own checks pass: release 2.2
