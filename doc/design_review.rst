@@ -1076,9 +1076,9 @@ sign-off, DRC, LVS or simulation was run by the reader.
      - No DRC had run on the changed layout.
      - minor
      - The default draws of s20, s21 and s24 (clean, the same 140 windows
-       as 2.1, 43 of the 92 windows that the changed nets cross) and four
-       seeded draws (clean). Together they judge 315 of the 696 windows and
-       88 of the 92. Windows 2, 447, 586 and 587 have no verdict.
+       as 2.1, 43 of the 92 windows that the changed nets cross) and six
+       seeded draws (clean). Together they judge 350 of the 696 windows and
+       all 92 that the changed nets cross.
      - s20, s21, s24, d04
    * - P8
      - Several claims of this document were wrong: long nets on weak
