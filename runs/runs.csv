@@ -72,3 +72,4 @@ e03,2.2 RTL patch on the 2.1 layout,paths of the change (make eco-paths) on 2.1 
 s23,2.2 RTL patch on the 2.1 layout,sign-off 1 GHz (make signoff; release),6.6,0,14.5,none over physical,0,12781.4,60.4,SIGNOFF PASS (31) with --release in the clean checkout of s20 at 395abd8: release 2.2 (record in s22.rst)
 s24,2.2 RTL patch on the 2.1 layout,sign-off of both grades (one make signoff; release),6.6,0,14.5,none over physical,0,12781.4,60.4,SIGNOFF PASS (31) at 850 MHz (setup +182.6 ps) and at 1 GHz in one clean make signoff of a99d5c9 with --release; own checks pass: release 2.2
 d04,2.2 RTL patch on the 2.1 layout,DRC draws on the 2.2 layout (default draws of s24 and seeds 123 334 62 306 14 463),,,,,0,,,all clean; 350 of 696 windows (50.3%) and all 92 windows that the changed nets cross have a verdict
+c05,1.1 RTL at 1 GHz and the 2.2 patches,.ci/run on a clean clone of a15d2b2,,,,,,,,14 passed and 0 failed with an empty HOME in 1177 s
