@@ -75,6 +75,9 @@ scan_in        16    in     shift     south 2.0 ns in shift
 scan_out       16    out    shift     south 2.0 ns in shift
 ============== ===== ====== ========= ===== ==========================================
 
+``reg_clk`` may run at any period of 5.0 ns or more, and the bounds in
+``reg_clk`` cycles hold for each.
+
 In the scan shift mode both clock ports run at 100 MHz and every port has a
 2.0 ns budget. Chain 15 holds the ``reg_clk`` flops and is shifted by
 ``reg_clk``. Chains 0 to 14 hold the ``core_clk`` flops. ``scan_out`` is driven
@@ -130,7 +133,8 @@ The engine takes one descriptor and makes one release every two ``core_clk``
 cycles, sustained, whatever the mix of SAs, including back-to-back packets on
 one SA. It may accept descriptors in two consecutive cycles, but never more
 than one per two cycles on average. We measure ``cycles_per_commit`` from the
-first to the last release of a sustained phase, and it must not exceed 2.0.
+first to the last release of a sustained phase in which every packet passes the
+pre-check and the lanes answer after a fixed delay, and it must not exceed 2.0.
 
 The pre-check latency is the number of ``core_clk`` cycles from the edge at
 which a descriptor is accepted on ``pd_*`` to the edge at which it is
@@ -295,7 +299,8 @@ byte enables.
 4. The engine lowers ``reg_ack``. The requester may raise ``reg_req`` for the
    next access once it has seen ``reg_ack`` low.
 
-``reg_ack`` rises only while ``reg_req`` is high and falls only after
+``reg_ack`` rises only while ``reg_req`` is high, except at the first edge of
+a register port reset (see Register reset alone), and falls only after
 ``reg_req`` has fallen. Every access is acknowledged, including those to
 unmapped addresses.
 
@@ -388,7 +393,9 @@ STATUS. SWEEP_DONE is 0 from the core reset until the sweep has written every
 window and top, then 1. RESULT_ERROR is set when a lane result is dropped
 because its tag's packet is not waiting for a result or its echo fields do not
 match that packet. RESULT_CONFLICT is set when two or more lanes return the same
-tag in one cycle. Writing 1 to an error bit clears it, and writing 0 leaves it.
+tag in one cycle. RESULT_ERROR and RESULT_CONFLICT are set at the second
+``core_clk`` edge after the edge that takes the lane result. Writing 1 to an
+error bit clears it, and writing 0 leaves it.
 When a clearing write and a new event fall in the same core cycle, the bit stays
 set.
 
@@ -472,13 +479,19 @@ Core reset alone
 Register reset alone
 --------------------
 
-* ``reg_ack`` is low during the reset, and the port accepts no request.
+* ``reg_ack`` is low during the reset, and the port accepts no request. At
+  edge j ``reg_ack`` can still rise, also after a requester in reset has
+  lowered ``reg_req``.
 * The core is not affected. Its registers, counters, windows and traffic carry
   on.
 * An access whose request had been passed to the core (one edge after its
   capture) is completed by the core exactly once, with the address, data and
   write flag captured before the reset, and is not acknowledged. An access that
-  had not been passed to the core is not performed.
+  had not been passed to the core is not performed. A request captured at edge
+  j + 1 is not passed to the core.
+* A requester that is not reset with the port lowers ``reg_req`` during the
+  reset once it has seen ``reg_ack``. A request that is high when the reset
+  ends is taken as a new access.
 * The port accepts its first request after the reset once the core has
   finished any access from before it. This adds at most 2 ``reg_clk`` cycles to
   the access bound, or, when an SA init from before the reset is still running,
@@ -509,11 +522,13 @@ register or port. The bench takes any outcome marked as free.
    * - Same SA at pre-check and at commit (stale window)
      - A packet W whose acceptance on ``pd_*`` comes after the ``cd_*``
        transfer of an earlier packet Y of the same SA is judged at pre-check
-       against a window that includes Y. If W is accepted after Y but before
-       Y's release, W may be rejected at pre-check (REPLAY, or DUPLICATE if it
-       carries Y's sequence number) or may pass pre-check on the older window
-       and be released as LATE_REPLAY (ICV pass) or ICV_FAIL. Which of the two
-       happens is free. It is never PASS if Y made it a replay.
+       against a window that includes Y. A descriptor accepted at the edge of
+       Y's release transfer counts as accepted after it. If W is accepted
+       after Y but before Y's release, W may be rejected at pre-check
+       (REPLAY, or DUPLICATE if it carries Y's sequence number) or may pass
+       pre-check on the older window and be released as LATE_REPLAY (ICV
+       pass) or ICV_FAIL. Which of the two happens is free. It is never PASS
+       if Y made it a replay.
    * - Copy of a pending packet
      - A second descriptor with the SA and 32-bit sequence number of a packet
        that passed pre-check and is not yet released is DUPLICATE. This holds
@@ -591,12 +606,14 @@ register or port. The bench takes any outcome marked as free.
    * - Register access against either reset
      - As given under Resets.
    * - Back-pressure on ``dsp_ready``
-     - Dispatch stops with ``dsp_valid`` and ``dsp_data`` held. The pre-check
-       stops taking descriptors, ``pd_ready`` falls, and nothing is lost or
-       reordered. Lane results and commits go on, except that the packet at
-       the head of the reorder buffer does not start its commit while its
-       own dispatch word waits. Without a lane fault that packet has no
-       result yet and could not start anyway.
+     - Dispatch stops with ``dsp_valid`` and ``dsp_data`` held. While
+       ``dsp_ready`` stays low the pre-check takes at most three descriptors
+       that pass, and rejects only while at most one word is queued.
+       ``pd_ready`` then falls. Nothing is lost or reordered. Lane results
+       and commits go on, except that the packet at the head of the reorder
+       buffer does not start its commit while its own dispatch word waits.
+       Without a lane fault that packet has no result yet and could not
+       start anyway.
    * - Back-pressure on ``cd_ready``
      - Releases stop with ``cd_valid`` and ``cd_data`` held. Commits stop
        starting once the release queue is full, the tags fill up, and

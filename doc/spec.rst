@@ -67,7 +67,7 @@ ESN inference
 -------------
 
 The high half of the ESN is not in the packet, so the pre-check infers it from
-the SA's top as RFC 4303 does in appendix A2.1, with a window of W = 512. The
+the SA's top as RFC 4303 does in appendix A2.2, with a window of W = 512. The
 exact rule, including the cases that give REPLAY when the high half would leave
 its 32-bit range, is stated in the interface document (section Anti-replay
 rules). In the hardware this is a comparison of seq against Tl - 511 (taken

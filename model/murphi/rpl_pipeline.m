@@ -182,7 +182,7 @@ begin
   end;
 end;
 
--- ESN inference of RFC 4303 appendix A2.1, with -1 for an underflow of the high half
+-- ESN inference of RFC 4303 appendix A2.2, with -1 for an underflow of the high half
 function infer_esn(top: esn_t; seq: seq_t): wide_t;
 var high: 0 .. HIGH_MAX; low: seq_t;
 begin
