@@ -319,20 +319,22 @@ clean:
 
 FORCE:
 
-# RELEASE 2.2
-# A metal-only change on the rebuilt 2.1 layout. The RTL, bench and model stay as in 2.1; the
-# changes of 2.2 are patches in eco/, applied to a copy in build/eco/src. The patched RTL is
-# synthesised again for the equivalence checks, and the change itself is a scripted stage on the
-# 2.1 database (tools/eco.mk), which starts only when the rebuilt 2.1 layout equals its digests.
+# RELEASES 2.2 AND 2.3
+# Two metal-only changes, 2.2 on the rebuilt 2.1 layout and 2.3 on the 2.2 layout. The RTL, bench
+# and model stay as in 2.1; the changes are patches in eco/, applied in order to a copy in
+# build/eco/src. The patched RTL is synthesised again for the equivalence checks, and each change
+# is a scripted stage on the database before it (tools/eco.mk), which starts only when that
+# layout equals its release digests. The release layout is the last one, in build/eco/pnr.
 ECO_DIR       := $(BUILD)/eco
 ECO_SRC       := $(ECO_DIR)/src
 ECO_SRC_OK    := $(ECO_SRC).ok
-ECO_PATCHES   := $(sort $(wildcard eco/*.patch))
+ECO_PATCHES   := $(addprefix eco/,rtl.patch bench.patch model.patch rtl_2.3.patch bench_2.3.patch)
 ECO_COPIED    := rtl tb model tests/bench
 ECO_RTL_FILES  = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
 ECO_NETLIST   := $(ECO_SYNTH_DIR)/$(DESIGN).v
 ECO_LAYOUT    := $(ECO_DIR)/pnr
+ECO_LAYOUT_22 := $(ECO_DIR)/pnr22
 ECO_CONFIGS   := signoff/rpl_engine_eco.toml signoff/rpl_engine_eco_1ghz.toml
 LAYOUT_21     := $(PNR_DIR)
 
@@ -378,25 +380,36 @@ eco-function-850: $(ECO_SRC_OK)
 	signoff run signoff/rpl_engine_eco.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function_rpl_engine_eco \
 	  -j $(SIGNOFF_CORES)
 
-# The plan on the start netlist, checked against the synthesis of the patched RTL before the
+# The plan of 2.3 on the 2.2 netlist, checked against the synthesis of the patched RTL before the
 # layout is changed. The start netlist came from the 2.1 synthesis, whose hints do not fit the
 # patched RTL, so each netlist is proved against the synthesis of the patched RTL, and that
 # synthesis against the RTL (eco-equiv-synth).
-ECO_PLAN := eco/plan.tsv
+ECO_PLAN_22 := eco/plan.tsv
+ECO_PLAN    := eco/plan_2.3.tsv
 
-eco-plan-equiv: $(ECO_SRC_OK) $(ECO_NETLIST) $(ECO_PLAN) scripts/eco_plan.py
+eco-plan-equiv: $(ECO_SRC_OK) $(ECO_NETLIST) $(ECO_PLAN) $(ECO_LAYOUT_22)/final.def scripts/eco_plan.py
 	mkdir -p $(ECO_DIR)/plan
-	/usr/bin/python3 scripts/eco_plan.py apply $(ECO_PLAN) $(LAYOUT_21)/final.v $(ECO_DIR)/plan/planned.v
+	/usr/bin/python3 scripts/eco_plan.py apply $(ECO_PLAN) $(ECO_LAYOUT_22)/final.v $(ECO_DIR)/plan/planned.v
 	$(MAKE) --no-print-directory -o $(ECO_DIR)/plan/planned.v equiv-run NETLIST=$(ECO_DIR)/plan/planned.v \
 	  RTL_FILES='$(ECO_RTL_FILES)' SYNTH_DIR=$(ECO_SYNTH_DIR) EQ_GOLDEN=$(ECO_NETLIST) EQ_IGNORED_CELLS='TAPCELL*' \
 	  EQ_LIBS='$(PLACED_EQ_LIBS)'
 
 # ROUTE DIFFERENCE
-# The nets that the change routed again, against the 2.1 layout: every other section of the DEF
-# equal, no clock net among them, and the long nets on their layers.
+# The nets that the changes routed again: against the 2.2 layout only those of 2.3, and against
+# the 2.1 layout those of both. Every other section of the DEF is equal, no clock net is among
+# them, and the long nets are on their layers.
+ECO_TOUCHED_ALL = $(ECO_DIR)/touched_nets_all.txt
+ECO_LONG_ALL    = $(ECO_DIR)/long_nets_all.txt
+
 eco-route-check: $(ECO_LAYOUT)/final.def
-	/usr/bin/python3 scripts/eco_route_diff.py $(LAYOUT_21)/final.def $(ECO_LAYOUT)/final.def \
+	/usr/bin/python3 scripts/eco_route_diff.py $(ECO_LAYOUT_22)/final.def $(ECO_LAYOUT)/final.def \
 	  --touched $(ECO_LAYOUT)/touched_nets.txt --long $(ECO_LAYOUT)/long_nets.txt --layers $(ECO_LONG_LAYERS) --no-extra \
+	  > $(ECO_LAYOUT)/route_diff_22.txt; status=$$?; grep -vE '^(net|ok)[[:space:]]' $(ECO_LAYOUT)/route_diff_22.txt; \
+	  exit $$status
+	sort -u $(ECO_LAYOUT_22)/touched_nets.txt $(ECO_LAYOUT)/touched_nets.txt | grep . > $(ECO_TOUCHED_ALL)
+	sort -u $(ECO_LAYOUT_22)/long_nets.txt $(ECO_LAYOUT)/long_nets.txt | { grep . || true; } > $(ECO_LONG_ALL)
+	/usr/bin/python3 scripts/eco_route_diff.py $(LAYOUT_21)/final.def $(ECO_LAYOUT)/final.def \
+	  --touched $(ECO_TOUCHED_ALL) --long $(ECO_LONG_ALL) --layers $(ECO_LONG_LAYERS) --no-extra \
 	  > $(ECO_LAYOUT)/route_diff.txt; status=$$?; grep -vE '^(net|ok)[[:space:]]' $(ECO_LAYOUT)/route_diff.txt; exit $$status
 
 # OWN CHECKS OF RELEASE 2.2
@@ -433,7 +446,7 @@ eco-equiv-synth: $(ECO_SRC_OK) $(ECO_NETLIST)
 	  SYNTH_DIR=$(ECO_SYNTH_DIR) EQ_DIR=$(realpath $(BUILD))/equiv/eco_synth
 
 ECO_SPARE_CHECK = /usr/bin/python3 scripts/check_spares.py --plan $(PNR_DIR)/spares.tsv --settings flow/config.mk \
-  --lef $(SPARE_LEFS) --start-def $(LAYOUT_21)/final.def
+  --lef $(SPARE_LEFS) --start-def $(LAYOUT_21)/final.def --eco-plan $(ECO_PLAN_22) --start-def $(ECO_LAYOUT_22)/final.def
 
 eco-spare-check: $(ECO_LAYOUT)/final.def
 	mkdir -p $(ECO_CHECKS_DIR)

@@ -310,7 +310,8 @@ Access bound
 We count ``reg_clk`` edges from the edge that first samples ``reg_req`` high
 while the port is idle (edge 0) to the first edge after which ``reg_ack`` is
 high. The engine captures address, data and write flag at edge 0 and passes the
-request into ``core_clk`` at edge 1.
+request into ``core_clk`` at edge 1. The port is idle once ``reg_ack`` has
+fallen, except after a register reset (below).
 
 For an ordinary access the core needs at most five ``core_clk`` cycles, 5.9 ns
 (5.0 ns in the 1 GHz grade):
@@ -335,14 +336,19 @@ access                                               reg_ack high after at most
 read or write of any register except SA_INIT         6 reg_clk cycles
 SA_INIT write, B from 2 to 4                         9 reg_clk cycles
 SA_INIT write that meets the reset sweep             131 reg_clk cycles
+access that meets a core reset                       13 reg_clk cycles (131 for an
+                                                     SA_INIT write)
 return to idle, from reg_req sampled low             6 reg_clk cycles
-return to idle when a core reset cleared the core's  12 reg_clk cycles (137 for
-acknowledge before reg_req fell                      an SA_INIT write)
 ==================================================== ===========================
 
-The last row counts from the later of two edges: the first ``reg_clk`` edge
-after the core reset ends, and the edge that samples ``reg_req`` low. The core
-then performs the access once more before the port returns to idle.
+The fourth row counts from the first ``reg_clk`` edge after the core reset
+ends. It holds for every access whose ``reg_ack`` had not risen when the reset
+took effect, and for one that arrives during the reset. After the reset the
+core refuses the request level that it finds high, and the port captures the
+request again as soon as it sees the core idle (specification, Crossing). When
+a core reset falls into the return to idle, the last row counts from the later
+of the edge that samples ``reg_req`` low and the first ``reg_clk`` edge after
+the core reset ends.
 
 An SA init waits while the reset sweep runs. The sweep takes 256 write slots
 (512 ``core_clk`` cycles) and ends at most 516 ``core_clk`` cycles (607 ns, or
@@ -360,7 +366,7 @@ reset. The register port's own reset clears none of them.
 ======= ========== ====== ============== ==============================================
 offset  name       access reset value    content
 ======= ========== ====== ============== ==============================================
-0x0000  ID         RO     0x52504C03     identification word, release 2.2
+0x0000  ID         RO     0x52504C04     identification word, release 2.3
 0x0004  CONTROL    RW     0x00000000     bit 0 ENABLE, other bits read 0
 0x0008  STATUS     mixed  0x00000000     bit 0 SWEEP_DONE (RO), bit 1 RESULT_ERROR
                                          (W1C), bit 2 RESULT_CONFLICT (W1C)
@@ -379,7 +385,9 @@ ID. Release 1.0 read 0x52504C01 and drove bit 12 of the commit descriptor to
 from ID 0x52504C02 on. Releases 1.1 to 2.1 read 0x52504C02 and could release a
 packet with the bit at 1 before its dispatch after a lane fault. Release 2.2
 reads 0x52504C03, from which on the bit at 1 always means that the dispatch came
-before the release. ID values compare as numbers, and later releases read
+before the release. Release 2.3 reads 0x52504C04, from which on no register
+access is performed again after a core reset once its ``reg_ack`` has risen
+(see Core reset alone). ID values compare as numbers, and later releases read
 higher values.
 
 ENABLE. ``pd_ready`` stays low until the reset sweep has ended and ENABLE is 1.
@@ -463,16 +471,19 @@ Core reset alone
   ``pd_ready`` stays low until SWEEP_DONE and ENABLE are both 1.
 * Lane results for tags issued before the reset find no waiting packet, or a
   packet whose echo does not match, and are dropped with RESULT_ERROR.
-* The register port keeps running. An access that the core had not yet
-  acknowledged when its reset took effect is performed after the core reset
-  ends and then acknowledged, within 6 ``reg_clk`` cycles of the first
-  ``reg_clk`` edge after the core reset ends (131 for an SA_INIT write, which
-  waits for the sweep). A write that the core had already performed can be
-  performed a second time. Every write has the same effect when repeated, and
-  the core reset has cleared the registers in between in any case.
-* The read data of a read that the core reset overtakes before ``reg_ack`` has
-  risen is not defined. The handshake still completes, and the next access
-  reads correctly.
+* The register port keeps running. An access whose ``reg_ack`` has risen is
+  never performed again, so a write acknowledged before ``core_rst_n`` fell has
+  no effect after the reset.
+* An access that the core had not acknowledged when its reset took effect is
+  performed after the reset ends and then acknowledged, within the bound of
+  Access bound (13 ``reg_clk`` cycles of the first ``reg_clk`` edge after the
+  core reset ends, 131 for an SA_INIT write, which waits for the sweep).
+* An access that the core had performed and acknowledged, but whose ``reg_ack``
+  had not yet risen when the reset took effect, is either acknowledged without
+  being performed again, so that the reset has cleared a write's effect, or
+  performed once more after the reset and then acknowledged. Which of the two
+  happens is free. A read returns the value that the core read when it
+  performed it.
 * A new access that arrives during the core reset is accepted and waits for the
   core, as above.
 
@@ -500,9 +511,12 @@ Register reset alone
 Both resets together
 --------------------
 
-Both domains are cleared as above. An access in flight may or may not be
-performed, and if it was performed, the core reset has cleared its effect
-again.
+Both domains are cleared as above. If ``reg_rst_n`` is low at the first
+``reg_clk`` edge after the core reset ends, no access that was passed to the
+core before then is in effect after both resets. It was either not performed,
+or performed before the core reset took effect and cleared by it. A register
+reset that begins later meets the port as a register reset alone, after the
+core reset.
 
 Where requests meet
 ===================

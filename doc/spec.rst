@@ -623,19 +623,17 @@ Crossing
   captures ``reg_addr``, ``reg_wdata`` and ``reg_write`` into ``reg_clk``
   registers that have no reset, and one ``reg_clk`` cycle later raises its
   request level.
-* The core synchronises the request level (``rpl_sync``), takes the request,
-  reads the captured address and data, performs the access, loads its read
-  data register, and raises its acknowledge level. It keeps a busy level high
-  from taking the request until it sees the request level fall after its
-  acknowledge.
-* The port synchronises the acknowledge, loads ``reg_rdata`` from the core's
-  read data register as the synchronised acknowledge rises, and raises
-  ``reg_ack``.
-* The port lowers its request level once it samples ``reg_req`` low while the
-  synchronised acknowledge is high. The core then lowers its acknowledge and
-  busy levels, and the port lowers ``reg_ack`` once it sees both low.
-* The port accepts a new request only when it sees both the busy and the
-  acknowledge level low.
+* The core synchronises the request level (``rpl_sync``). When it sees the
+  level high while its busy and acknowledge levels are both low, it takes the
+  request, reads the captured address and data, performs the access, loads its
+  read data register and raises its acknowledge level. Its busy level is high
+  from taking the request until it sees the request level fall.
+* The port synchronises both levels. When it sees them both high, it loads
+  ``reg_rdata`` from the core's read data register, raises ``reg_ack`` and
+  lowers its request level. The core then lowers its acknowledge and busy
+  levels.
+* The port lowers ``reg_ack`` once it has sampled ``reg_req`` low and sees both
+  levels low. It accepts a new request only when it sees both levels low.
 
 The address and data registers have no reset so that a register reset cannot
 change them while the core is still using them (second review case 4). The
@@ -648,18 +646,25 @@ register reset stays high for at least one ``reg_clk`` cycle (5 ns), which is
 longer than the four ``core_clk`` cycles that the core needs to take it, so
 the core never sees half a request.
 
-The request level is held until the port has seen the core's acknowledge, not
-only until ``reg_req`` falls. A core reset clears the core's acknowledge and
-busy levels. If it does so before the port has withdrawn the request, the core
-takes the still raised request again after its reset and performs the access a
-second time. The interface document allows the repeated write, and
-``reg_rdata`` is not loaded again. ``reg_ack`` stays high meanwhile, so the
-return to idle can take longer than its ordinary bound of 6 ``reg_clk``
-cycles. The repeated access is acknowledged within 6 ``reg_clk`` cycles of the
-first ``reg_clk`` edge after the core reset ends (131 for an SA_INIT write,
-which waits for the sweep), and the return to idle takes 6 more. So
-``reg_ack`` falls at most 12 ``reg_clk`` cycles (137 for SA_INIT) after the
-later of that edge and the edge that samples ``reg_req`` low.
+A core reset clears the busy level and then sets the acknowledge level, one
+edge apart when busy was high, so the port never sees both high for an access
+that was not performed. The core keeps its acknowledge level high without busy
+until it sees the request level low, and takes no request meanwhile. A level
+that it finds high after its reset may belong to an access that it performed
+before, so it is never taken. The port reads an acknowledge without busy as a
+refusal. It lowers its request level, returns to idle and captures the same
+request again once it sees both levels low, which the requester still holds
+because ``reg_ack`` has not risen. An access whose ``reg_ack`` has risen is
+never taken again, because the port lowered its request level at that edge.
+
+The refusal is sampled by the first ``reg_clk`` edge after the core reset ends,
+or one edge later, and the port returns to idle two edges after that. The core
+sees the request level low within three ``core_clk`` cycles, the port samples
+both levels low at the next edge or one later and captures the request two
+edges after that, at most 7 edges after the first edge after the reset. The
+ordinary bound of 6 ``reg_clk`` cycles then gives the interface's 13. Once a
+core reset has set the acknowledge level, the port waits for the end of the
+reset before it returns to idle or captures a request.
 
 Every crossing carries either a level through a two-flop synchroniser or data
 that is held for at least one period of the receiving clock before the
@@ -669,8 +674,7 @@ or 1.000 ns in the 1 GHz grade), in both directions, and their hold checks are r
 least 5 ns for them to settle.
 
 The access bounds are derived in the interface document (section Register
-port). The return to idle after a core reset, above, is the one bound that it
-does not yet give.
+port).
 
 Clocks, resets and modes
 ========================

@@ -85,10 +85,12 @@ def main():
     parser.add_argument("--separate-chain", type=int, default=15)
     parser.add_argument("--separate-clock", default="reg_clk")
     parser.add_argument("--settings", required=True, help="the flow settings that name each cluster's cells")
-    parser.add_argument("--eco-plan", default=None, help="a metal-only change's plan of used spares and moved pins")
-    parser.add_argument("--start-def", default=None, help="the layout that the change started from")
+    parser.add_argument("--eco-plan", action="append", default=[],
+                        help="a metal-only change's plan of used spares and moved pins, once for each change in order")
+    parser.add_argument("--start-def", action="append", default=[],
+                        help="the layout that each change started from, in the same order")
     args = parser.parse_args()
-    if (args.eco_plan is None) != (args.start_def is None):
+    if len(args.eco_plan) != len(args.start_def):
         sys.exit("FAIL --eco-plan and --start-def go together")
 
     directions = read_lef_pins(args.lef)
@@ -178,19 +180,20 @@ def main():
                 break
 
     # USED SPARES
-    # A spare that the change uses is checked for the connections of its plan, each net given by
-    # its name or as the net on a pin of the start layout. Every moved pin must be on its new net.
+    # A spare that a change uses is checked for the connections of its plan, each net given by its
+    # name or as the net on a pin of the layout that the change started from. Every moved pin must
+    # be on its new net. Where a later change moves a pin again, its plan holds.
     faults = []
     used = {}
-    moved = []
-    if args.eco_plan:
+    moved = {}
+    for plan_path, start_def in zip(args.eco_plan, args.start_def):
         start_pin_net = {}
-        for net, pins in read_def(args.start_def)[1].items():
+        for net, pins in read_def(start_def)[1].items():
             for inst, pin in pins:
                 start_pin_net[(inst, pin)] = net
-        rows = [line.split("\t") for line in pathlib.Path(args.eco_plan).read_text().splitlines()[1:] if line.strip()]
+        rows = [line.split("\t") for line in pathlib.Path(plan_path).read_text().splitlines()[1:] if line.strip()]
         if not rows:
-            sys.exit("FAIL the change's plan %s is empty" % args.eco_plan)
+            sys.exit("FAIL the change's plan %s is empty" % plan_path)
 
         def planned_net(reference):
             if "/" not in reference:
@@ -198,32 +201,36 @@ def main():
             inst, _, pin = reference.rpartition("/")
             net = start_pin_net.get((inst, pin))
             if net is None:
-                faults.append("plan names %s, which has no net in the start layout" % reference)
+                faults.append("plan %s names %s, which has no net in its start layout" % (plan_path, reference))
             return net
 
         for kind, cluster, name, master, pins, function in rows:
             connections = dict(item.split("=", 1) for item in pins.split())
             if kind == "spare":
-                used[name] = connections
+                if name in used:
+                    faults.append("%s is used by two changes" % name)
+                used[name] = {pin: planned_net(reference) for pin, reference in connections.items()}
             elif kind == "move":
-                moved.extend((name, pin, reference) for pin, reference in connections.items())
+                for pin, reference in connections.items():
+                    if name in used and pin in used[name]:
+                        used[name][pin] = planned_net(reference)
+                    else:
+                        moved[(name, pin)] = planned_net(reference)
             else:
                 faults.append("plan row of unknown kind %s" % kind)
-        for name, connections in used.items():
-            master = components.get(name, ("?",))[0]
-            for pin, direction in pins_of[master].items():
-                if direction in ("INPUT", "OUTPUT") and pin not in connections:
-                    faults.append("%s %s is used but its pin %s is not in the plan" % (name, master, pin))
-            for pin, reference in connections.items():
-                want = planned_net(reference)
-                have = pin_net.get((name, pin))
-                if have != want:
-                    faults.append("%s %s is on %s, planned %s" % (name, pin, have, want))
-        for name, pin, reference in moved:
-            want = planned_net(reference)
+    for name, connections in used.items():
+        master = components.get(name, ("?",))[0]
+        for pin, direction in pins_of[master].items():
+            if direction in ("INPUT", "OUTPUT") and pin not in connections:
+                faults.append("%s %s is used but its pin %s is not in the plan" % (name, master, pin))
+        for pin, want in connections.items():
             have = pin_net.get((name, pin))
             if have != want:
-                faults.append("moved pin %s %s is on %s, planned %s" % (name, pin, have, want))
+                faults.append("%s %s is on %s, planned %s" % (name, pin, have, want))
+    for (name, pin), want in moved.items():
+        have = pin_net.get((name, pin))
+        if have != want:
+            faults.append("moved pin %s %s is on %s, planned %s" % (name, pin, have, want))
 
     # SPARES
     # Every cluster holds the same cells, but for the reg_clk flops of the register port's clusters.
