@@ -1099,3 +1099,79 @@ sign-off, DRC, LVS or simulation was run by the reader.
      - Stated with the spares left in the specification.
      - ``make eco-spare-check``
 
+
+Release 2.3, register port after a core reset
+=============================================
+
+A reading of the register port against the interface's reset rules found that
+a core reset lets the core take again a request level raised before it. The
+three cases below share that cause. Each is a directed case of the bench's
+``resets`` run in the 2.3 bench patch (``test_reset_repeat``), which fails on
+the 2.2 RTL (v04).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - A write of ENABLE acknowledged just before a core reset, with
+       ``reg_req`` held after ``reg_ack``: the request level was still high
+       when the reset ended, the core performed the write again, and the
+       intake reopened after the sweep with no write of ENABLE after the
+       reset.
+     - serious
+     - The port lowers its request level as it acknowledges, and the core
+       takes no request until the sweep has passed window 16, so it never
+       sees a level from before the reset that the port has dropped.
+     - case 1, v04
+   * - R2
+     - Both resets, the core released first: the core took the request
+       that the port raised during the core reset before the register
+       reset cleared it, and CONTROL read 1 after both resets.
+     - serious
+     - The same hold-off lets the register reset clear the level first,
+       for ``reg_clk`` periods up to 9.6 ns (interface, Both resets
+       together).
+     - case 2, v04
+   * - R3
+     - An SA init acknowledged just before a core reset: the core took it
+       again, the port went idle on the levels that the reset had cleared,
+       and the next access waited for the sweep.
+     - serious
+     - The core no longer takes the dropped level, so the levels that the
+       port sees low after a reset belong to an idle core, and the port is
+       idle once ``reg_ack`` has fallen.
+     - case 3, v04
+   * - R4
+     - An access that meets a core reset, or starts within the hold-off,
+       now takes up to 12 ``reg_clk`` cycles from the first edge after the
+       reset, not 6.
+     - note
+     - Stated in the interface (Access bound) and derived in the
+       specification (Crossing). The 2.3 bench checks it.
+     - ``resets``
+   * - R5
+     - A first mend, in which a core reset left the core refusing the
+       request level until it saw it low, failed two points of the new
+       cases: both resets falling together let the core take a request
+       that reached it just after its reset ended, and a refusal seen late
+       by the port made it capture a request again that the core had
+       already performed.
+     - serious
+     - Replaced by the hold-off before the release route.
+     - v04
+   * - R6
+     - With the faster return to idle of 2.3, the bench's sweep of an SA
+       init across a packet (``init_boundary``) met C0 - P3 at 2 but not
+       at 0 at 850 MHz, because the rounds start at other phases of
+       ``reg_clk`` to the read slots.
+     - minor
+     - The 2.3 bench patch runs the sweep again from a later ``reg_clk``
+       edge, up to four sweeps, until both distances have been met. Every
+       distance met is still judged.
+     - ``review_cases``

@@ -336,26 +336,27 @@ access                                               reg_ack high after at most
 read or write of any register except SA_INIT         6 reg_clk cycles
 SA_INIT write, B from 2 to 4                         9 reg_clk cycles
 SA_INIT write that meets the reset sweep             131 reg_clk cycles
-access that meets a core reset                       13 reg_clk cycles (131 for an
+access that meets a core reset                       12 reg_clk cycles (131 for an
                                                      SA_INIT write)
 return to idle, from reg_req sampled low             6 reg_clk cycles
 ==================================================== ===========================
 
-The fourth row counts from the first ``reg_clk`` edge after the core reset
-ends. It holds for every access whose ``reg_ack`` had not risen when the reset
-took effect, and for one that arrives during the reset. After the reset the
-core refuses the request level that it finds high, and the port captures the
-request again as soon as it sees the core idle (specification, Crossing). When
-a core reset falls into the return to idle, the last row counts from the later
-of the edge that samples ``reg_req`` low and the first ``reg_clk`` edge after
-the core reset ends.
+After a core reset the core takes no request for 31 or 32 ``core_clk``
+cycles, until the sweep has written its first 16 windows (specification,
+Crossing). The fourth row holds for every access whose ``reg_ack`` had not
+risen when the reset took effect, and for one whose edge 0 comes during the
+reset or in that time. It counts from the first ``reg_clk`` edge after the core
+reset ends, or gives way to the first two rows counted from edge 0 where those
+end later. When a core reset falls into the return to idle, the last row counts
+from the later of the edge that samples ``reg_req`` low and the first
+``reg_clk`` edge after the core reset ends.
 
 An SA init waits while the reset sweep runs. The sweep takes 256 write slots
 (512 ``core_clk`` cycles) and ends at most 516 ``core_clk`` cycles (607 ns, or
 122 ``reg_clk`` cycles, and 516 ns at 1 GHz) after the core reset ends, which
 gives the third row.
-Ordinary registers are served during the sweep, so software can poll
-SWEEP_DONE. The bounds after a reset are under Resets.
+Ordinary registers are served during the sweep, after its first 16 windows,
+so software can poll SWEEP_DONE. The bounds after a reset are under Resets.
 
 Register map
 ------------
@@ -474,13 +475,13 @@ Core reset alone
 * The register port keeps running. An access whose ``reg_ack`` has risen is
   never performed again, so a write acknowledged before ``core_rst_n`` fell has
   no effect after the reset.
-* An access that the core had not acknowledged when its reset took effect is
-  performed after the reset ends and then acknowledged, within the bound of
-  Access bound (13 ``reg_clk`` cycles of the first ``reg_clk`` edge after the
-  core reset ends, 131 for an SA_INIT write, which waits for the sweep).
-* An access that the core had performed and acknowledged, but whose ``reg_ack``
-  had not yet risen when the reset took effect, is either acknowledged without
-  being performed again, so that the reset has cleared a write's effect, or
+* An access that the core had not performed when its reset took effect is
+  performed after the reset and then acknowledged, within the bound of Access
+  bound (12 ``reg_clk`` cycles of the first ``reg_clk`` edge after the core
+  reset ends, 131 for an SA_INIT write, which waits for the sweep).
+* An access that the core had performed, but whose ``reg_ack`` had not yet
+  risen when the reset took effect, is either acknowledged without being
+  performed again, so that the reset has cleared a write's effect, or
   performed once more after the reset and then acknowledged. Which of the two
   happens is free. A read returns the value that the core read when it
   performed it.
@@ -511,12 +512,13 @@ Register reset alone
 Both resets together
 --------------------
 
-Both domains are cleared as above. If ``reg_rst_n`` is low at the first
-``reg_clk`` edge after the core reset ends, no access that was passed to the
-core before then is in effect after both resets. It was either not performed,
-or performed before the core reset took effect and cleared by it. A register
-reset that begins later meets the port as a register reset alone, after the
-core reset.
+Both domains are cleared as above. If ``reg_rst_n`` falls before the core
+reset ends, and ``reg_clk`` runs at a period of 9.6 ns or less, no access
+whose ``reg_ack`` had not risen is in effect after both resets. It was either
+not performed, or performed before the core reset took effect and cleared by
+it, because the register reset lowers the port's request level before the core
+takes requests again. A register reset that begins later meets the port as a
+register reset alone, after the core reset.
 
 Where requests meet
 ===================

@@ -623,17 +623,18 @@ Crossing
   captures ``reg_addr``, ``reg_wdata`` and ``reg_write`` into ``reg_clk``
   registers that have no reset, and one ``reg_clk`` cycle later raises its
   request level.
-* The core synchronises the request level (``rpl_sync``). When it sees the
-  level high while its busy and acknowledge levels are both low, it takes the
-  request, reads the captured address and data, performs the access, loads its
-  read data register and raises its acknowledge level. Its busy level is high
-  from taking the request until it sees the request level fall.
-* The port synchronises both levels. When it sees them both high, it loads
-  ``reg_rdata`` from the core's read data register, raises ``reg_ack`` and
-  lowers its request level. The core then lowers its acknowledge and busy
-  levels.
-* The port lowers ``reg_ack`` once it has sampled ``reg_req`` low and sees both
-  levels low. It accepts a new request only when it sees both levels low.
+* The core synchronises the request level (``rpl_sync``), takes the request,
+  reads the captured address and data, performs the access, loads its read
+  data register, and raises its acknowledge level. It keeps a busy level high
+  from taking the request until it sees the request level fall after its
+  acknowledge.
+* The port synchronises the acknowledge, loads ``reg_rdata`` from the core's
+  read data register as the synchronised acknowledge rises, raises
+  ``reg_ack`` and lowers its request level at the same edge. The core then
+  lowers its acknowledge and busy levels.
+* The port lowers ``reg_ack`` once it has sampled ``reg_req`` low and sees the
+  busy and acknowledge levels both low. It accepts a new request only when it
+  sees both levels low.
 
 The address and data registers have no reset so that a register reset cannot
 change them while the core is still using them (second review case 4). The
@@ -646,25 +647,27 @@ register reset stays high for at least one ``reg_clk`` cycle (5 ns), which is
 longer than the four ``core_clk`` cycles that the core needs to take it, so
 the core never sees half a request.
 
-A core reset clears the busy level and then sets the acknowledge level, one
-edge apart when busy was high, so the port never sees both high for an access
-that was not performed. The core keeps its acknowledge level high without busy
-until it sees the request level low, and takes no request meanwhile. A level
-that it finds high after its reset may belong to an access that it performed
-before, so it is never taken. The port reads an acknowledge without busy as a
-refusal. It lowers its request level, returns to idle and captures the same
-request again once it sees both levels low, which the requester still holds
-because ``reg_ack`` has not risen. An access whose ``reg_ack`` has risen is
-never taken again, because the port lowered its request level at that edge.
+A core reset clears the busy and acknowledge levels, and after it the core
+takes no request while the sweep runs below window 16 (``sweep_early`` from
+the window store). That is 31 or 32 ``core_clk`` cycles after the reset ends,
+depending on the write slot phase. Until then any request level raised before
+the reset has settled: an access that the port had acknowledged has its level
+low since that edge, and an overlapping register reset has cleared the level
+at its edge j + 2, three ``reg_clk`` edges after ``reg_rst_n`` fell at most.
+With ``reg_rst_n`` low before the core reset ends, those three edges come
+within the 29 ``core_clk`` cycles before the synchroniser samples the level
+for the core's first possible take, for ``reg_clk`` periods up to 9.6 ns at
+1 GHz and 11.3 ns at 850 MHz. A level that is still high belongs
+to an access that the port has not acknowledged, which the core then performs,
+once more if it had performed it before the reset. Because the port returns
+to idle only on levels that the core sets outside the hold-off, it is idle
+whenever ``reg_ack`` has fallen.
 
-The refusal is sampled by the first ``reg_clk`` edge after the core reset ends,
-or one edge later, and the port returns to idle two edges after that. The core
-sees the request level low within three ``core_clk`` cycles, the port samples
-both levels low at the next edge or one later and captures the request two
-edges after that, at most 7 edges after the first edge after the reset. The
-ordinary bound of 6 ``reg_clk`` cycles then gives the interface's 13. Once a
-core reset has set the acknowledge level, the port waits for the end of the
-reset before it returns to idle or captures a request.
+An access that meets the hold-off raises the acknowledge level at most 33
+``core_clk`` cycles after the reset ends (38.8 ns, or 33 ns at 1 GHz). The port
+catches it at the eighth ``reg_clk`` edge after the first edge after the reset,
+or the ninth if an edge is lost, and sets ``reg_ack`` two edges later, which
+gives the 11 edges at 850 MHz, 10 at 1 GHz, within the interface's 12.
 
 Every crossing carries either a level through a two-flop synchroniser or data
 that is held for at least one period of the receiving clock before the
@@ -1133,6 +1136,35 @@ other paths through the start keep +51 ps or more. The spares left reach less
 far: the nearest cluster with a spare of each type is farther than the 40 um
 of the grid for seven types at the 95th percentile, and clusters 18, 21 and 23
 have no BUFx4 left.
+
+As built in release 2.3
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.3 changes the register port on the 2.2 layout (Crossing). The plan
+(``eco/plan_2.3.tsv``) takes 12 spares in three clusters and moves 7 pins.
+
+* Cluster 20, 28 um from the sweep counter, decodes ``sweep_early`` from the
+  sweeping flag and address bits 4 to 7 with AND3, NAND2 and NOR2, and a
+  BUFx4 sends it 165 um on M4 and M5 to the register port.
+* Cluster 09, beside the register port, gates the core's take with an AOI21
+  in front of the busy level's gate, keeps the acknowledge level's next state
+  complete with NAND3, NOR2 and OR2, and an INVx2 lowers the request level as
+  the port acknowledges. One pin moves in the port's withdraw term.
+* Cluster 00 sets the ID to 0x52504C04: a NAND2 and an AND2 clear bit 1 and an
+  OR2 sets bit 2 for the ID address, and bit 0 goes back to the read data
+  alone, which leaves the 2.2 OR2 with an open output.
+
+============ ===== ===== ====================================================
+cluster      used  left  cells used
+============ ===== ===== ====================================================
+00           4     31    OR2 (2.2), NAND2, AND2, OR2
+09           5     28    AOI21, NAND3, NOR2, OR2, INVx2
+20           4     29    AND3, NAND2, NOR2, BUFx4
+============ ===== ===== ====================================================
+
+1,063 spares are left, 22 clusters untouched. The change rewires 38 nets and
+adds 500 um of wire (run e04). No touched path limits timing: setup and hold
+keep the 2.2 figures at both grades.
 
 Share of the spares
 ~~~~~~~~~~~~~~~~~~~

@@ -53,7 +53,7 @@ function_group() {
   # The port check and the spare count, each seen to fail on a spoilt copy of the placed database.
   step function probes make check-probes
 
-  # RELEASE 2.2
+  # RELEASES 2.2 AND 2.3
   # The bench, coverage and mutants on the patched copy come last, beside the early run, on the
   # group's cores.
   step function eco-src      make eco-src

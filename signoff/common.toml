@@ -1,4 +1,4 @@
-# Settings that every configuration of rpl_engine shares, releases 2.1 and 2.2 alike.
+# Settings that every configuration of rpl_engine shares, releases 2.1 to 2.3 alike.
 
 # The block is large, about 50,000 cells and 22 macros, so every tool gets
 # twice its usual time.

@@ -1,7 +1,7 @@
-# Settings of the release 2.2 configurations: the metal-only change on the rebuilt 2.1 layout.
-# 'make eco-src' writes the patched copy of the RTL, bench and model into build/eco/src, the
-# patched RTL is synthesised again into build/eco/synth, and 'make eco' writes the changed layout
-# into build/eco/pnr.
+# Settings of the metal-only releases: 2.2 on the rebuilt 2.1 layout and 2.3 on 2.2. 'make
+# eco-src' writes the patched copy of the RTL, bench and model into build/eco/src, the patched
+# RTL is synthesised again into build/eco/synth, and 'make eco' writes the 2.3 layout into
+# build/eco/pnr, with 2.2 in build/eco/pnr22 on the way.
 
 # An intermediate layout is judged with -D layout=FOLDER.
 [vars]
@@ -46,13 +46,13 @@ plusargs = [
 ]
 
 # FROZEN
-# Release 2.2 changes metal and vias alone: the cells of the rebuilt 2.1 layout stay in their
-# places, fill too, and the chip's floorplan keeps the outline, pins and pin order.
+# Releases 2.2 and 2.3 change metal and vias alone: the cells of the rebuilt 2.1 layout stay in
+# their places, fill too, and the chip's floorplan keeps the outline, pins and pin order.
 # 'make eco-start' rebuilds that layout and checks it against the 2.1 digests.
 [frozen]
 start = "build/pnr/final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
-reason = "Release 2.2 is a metal-only change of release 2.1: only spare cells are rewired, and only metal and vias change."
+reason = "Releases 2.2 and 2.3 are metal-only changes of release 2.1: only spare cells are rewired, and only metal and vias change."
 
 # PLANTED FAULTS
 # As for release 2.1, on the changed layout. The commands keep make off the layout files.

@@ -1,7 +1,7 @@
 include = ["signoff/rpl_engine_eco.limits.toml", "signoff/common.toml", "signoff/eco.toml"]
 design = "eco/design.json"
 
-# Release 2.2, the metal-only change on the 2.1 layout, at the requirements' grade, core_clk at
+# Releases 2.2 and 2.3, the metal-only changes of the 2.1 layout, at the requirements' grade, core_clk at
 # 850 MHz.
 [[mode]]
 name = "func"

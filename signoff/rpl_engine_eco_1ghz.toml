@@ -1,6 +1,6 @@
 include = ["signoff/rpl_engine_eco_1ghz.limits.toml", "signoff/common.toml", "signoff/eco.toml"]
 
-# Release 2.2 at the 1 GHz grade. The bench and the workload run with core_clk at 1.000 ns.
+# Releases 2.2 and 2.3 at the 1 GHz grade. The bench and the workload run with core_clk at 1.000 ns.
 design = "eco/design_1ghz.json"
 
 # MODES
