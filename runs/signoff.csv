@@ -48,7 +48,7 @@ rpl_engine_eco,throughput_mpps,425.17
 rpl_engine_eco,timed_endpoints,53414
 rpl_engine_eco,wire_length_um,1.26296e+06
 rpl_engine_eco_1ghz,bench_cycles_per_commit,2
-rpl_engine_eco_1ghz,bench_precheck_latency_cycles,5
+rpl_engine_eco_1ghz,bench_precheck_latency_cycles,4
 rpl_engine_eco_1ghz,cell_area_um2,12781.4
 rpl_engine_eco_1ghz,core_area_um2,64690.1
 rpl_engine_eco_1ghz,die_area_um2,65800.2
