@@ -76,3 +76,4 @@ c05,1.1 RTL at 1 GHz and the 2.2 patches,.ci/run on a clean clone of a15d2b2,,,,
 e04,2.3 RTL patch on the 2.2 layout,metal-only change on the rebuilt 2.2 layout (make eco; own checks; slack and electrical at 1 GHz),6.6,0,14.5,,0,12781.4,60.4,12 spares and 7 pins; 38 nets routed again with 500 um more wire; plan and final netlist equivalent; own checks pass; the first mend (682642a) was replaced after v04
 v04,2.3 RTL and bench patches,directed reset cases of the register port (resets run) at both grades,,,,,,,,cases 1 to 3 fail on 2.2 and on the first mend at two kinds of point; pass on 2.3 at seeds 1 to 8; bench coverage and mutants pass at both grades (survivors 7 and 108)
 c06,1.1 RTL at 1 GHz and the 2.2 and 2.3 patches,.ci/run on a clean clone of fedf87d,,,,,,,,14 passed and 0 failed with an empty HOME in 1149 s beside the release run s25
+d05,2.3 RTL patch on the 2.2 layout,DRC draws on the 2.3 layout (default draw of s25 and seeds 2301 2302 2303),,,,,0,,,all clean; 272 of 696 windows (39.1%) and 19 of the 40 windows that the 2.3 nets cross have a verdict
