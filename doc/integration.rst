@@ -9,7 +9,11 @@ out flat with 22 SRAM macros and 83,704 placed cells (release 2.1),
 ports is specified in the *rpl_engine interface* document, and these notes
 cover what the chip needs to place, connect, time, clock, test and supply it.
 
-Every figure below names the run that it comes from. Release 2.2 is a
+Every figure below names the run that it comes from. Release 2.3 is a second
+metal-only change, on the 2.2 layout, that mends the register port after a
+core reset (ID 0x52504C04), signed off with the release bars from a clean
+checkout at both grades (s25, and s26 for the 1 GHz grade after a renewed
+record); the section Release 2.3 gives what changed. Release 2.2 is a
 metal-only change of the 2.1 layout that fixes the lane fault of design review
 F2 (ID 0x52504C03), signed off with the release bars from a clean checkout at
 both grades (s24, whose figures equal the records s20 at 850 MHz and s21 at
@@ -24,6 +28,79 @@ section Release 2.0 gives its figures. The sections after the Release 1.1 sectio
 describe the views, modes, extraction and constraints, which 2.0 keeps; their
 figures are release 1.0's (r11, s04, h01) or 1.1's (e01, s06, h02), as each
 table names.
+
+Release 2.3
+===========
+
+Release 2.3 is a second metal-only change, made on the 2.2 layout. The cells,
+their places, the fill, the ports, pin shapes, pin order, outline, grid, clock
+trees and scan chains are 2.1's, as in 2.2. 12 more spares were rewired and 38
+nets routed again, all in the metal and via layers M1 to M7; no base layer
+changed and no clock net moved.
+
+What changes at the ports
+-------------------------
+
+* The ID register reads 0x52504C04.
+* After a core reset the core takes no register request for 31 or 32
+  ``core_clk`` cycles, until the sweep has written its first 16 windows. An
+  access that meets a core reset, or starts in that time, has ``reg_ack`` high
+  within 12 ``reg_clk`` cycles of the first ``reg_clk`` edge after the reset,
+  against 6 in 2.2.
+* A write whose ``reg_ack`` rose before ``core_rst_n`` fell is never performed
+  again after the reset, so ENABLE stays 0 after a core reset until software
+  writes it. In 2.2 such a write could be performed again when ``reg_req`` was
+  held after ``reg_ack``.
+* With both resets applied together (``reg_rst_n`` falling before the core
+  reset ends, ``reg_clk`` at 9.6 ns or less) no access whose ``reg_ack`` had
+  not risen is in effect afterwards.
+* Nothing else changes: dispositions, counts, the register map but for the
+  ID, and timing budgets are 2.2's.
+
+The masks
+---------
+
+The change cuts the same 13 metal and via masks as 2.2, from M1 to M7. Against
+2.1 every other layer of the GDS is equal (``make eco-gds-diff``).
+
+Spares
+------
+
+The mend took 12 spares in clusters 20, 09 and 00 (the specification, As
+built in release 2.3). 1,063 spares are left, 22 clusters untouched, and eight
+spare types lie farther than 40 um from the logic at the 95th percentile.
+
+Figures
+-------
+
+The cells, clock tree, scan chains and grid are 2.1's (83,704 placed cells,
+60.4% utilisation). Timing, power and IR at each grade, from sign-off's own
+extraction of the changed layout:
+
+=====================  ==========================  ==========================
+Figure                 850 MHz (s25)               1 GHz (s25, s26)
+=====================  ==========================  ==========================
+setup, func, SS        +182.6 ps                   +6.6 ps
+hold, func, SS         +28.3 ps                    +28.3 ps
+hold, func, FF         +14.5 ps                    +14.5 ps
+setup, shift, SS       +367.5 ps                   +191.5 ps
+power                  122.7 mW                    143.2 mW
+of it in the macros    110.5 mW (estimate)         129.5 mW (estimate)
+IR drop, worst rail    1.59%                       1.86%
+clock latency, SS      317 ps                      317 ps
+clock skew             47 ps                       47 ps
+clock slew             35 ps                       35 ps
+wire length            1,263,459 um                1,263,459 um
+nets rerouted          122                         122
+DRC violations         0                           0
+mutants, all           96.7%                       96.7%
+mutants, control       95.0%                       95.0%
+=====================  ==========================  ==========================
+
+The register port's new paths (the sweep counter's decode, 165 um to the
+register port, and the take and acknowledge gates) set no worst slack at
+either grade. The hand-off views were not rebuilt for 2.3; ``make
+eco-handoff`` writes them from the 2.3 layout, and no run has checked them.
 
 Release 2.2
 ===========

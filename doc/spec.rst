@@ -659,9 +659,10 @@ within the 29 ``core_clk`` cycles before the synchroniser samples the level
 for the core's first possible take, for ``reg_clk`` periods up to 9.6 ns at
 1 GHz and 11.3 ns at 850 MHz. A level that is still high belongs
 to an access that the port has not acknowledged, which the core then performs,
-once more if it had performed it before the reset. Because the port returns
-to idle only on levels that the core sets outside the hold-off, it is idle
-whenever ``reg_ack`` has fallen.
+once more if it had performed it before the reset. The port returns to idle
+when it sees both levels low after it has lowered its request level, and a
+core that has cleared them, after the access or by its reset, never takes
+that level again, so the port is idle whenever ``reg_ack`` has fallen.
 
 An access that meets the hold-off raises the acknowledge level at most 33
 ``core_clk`` cycles after the reset ends (38.8 ns, or 33 ns at 1 GHz). The port

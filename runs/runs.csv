@@ -77,3 +77,5 @@ e04,2.3 RTL patch on the 2.2 layout,metal-only change on the rebuilt 2.2 layout 
 v04,2.3 RTL and bench patches,directed reset cases of the register port (resets run) at both grades,,,,,,,,cases 1 to 3 fail on 2.2 and on the first mend at two kinds of point; pass on 2.3 at seeds 1 to 8; bench coverage and mutants pass at both grades (survivors 7 and 108)
 c06,1.1 RTL at 1 GHz and the 2.2 and 2.3 patches,.ci/run on a clean clone of fedf87d,,,,,,,,14 passed and 0 failed with an empty HOME in 1149 s beside the release run s25
 d05,2.3 RTL patch on the 2.2 layout,DRC draws on the 2.3 layout (default draw of s25 and seeds 2301 2302 2303),,,,,0,,,all clean; 272 of 696 windows (39.1%) and 19 of the 40 windows that the 2.3 nets cross have a verdict
+s25,2.3 RTL patch on the 2.2 layout,sign-off of both grades (one make signoff; release),6.6,0,14.5,none over physical,0,12781.4,60.4,SIGNOFF PASS (31) at 850 MHz (setup +182.6 ps) in one clean make signoff of fedf87d with --release; 1 GHz failed only the record check (pre-check latency 4 against 5); own checks pass
+s26,2.3 RTL patch on the 2.2 layout,sign-off 1 GHz (release) after the record of the pre-check latency was renewed (9d1e7cb),6.6,0,14.5,none over physical,0,12781.4,60.4,SIGNOFF PASS (31) with --release in the clean clone of s25: release 2.3
