@@ -1135,8 +1135,8 @@ the 2.2 RTL (v04).
        reset cleared it, and CONTROL read 1 after both resets.
      - serious
      - The same hold-off lets the register reset clear the level first,
-       for ``reg_clk`` periods up to 9.6 ns (interface, Both resets
-       together).
+       within the interface's ``reg_clk`` period range of 5.0 ns to 9.6 ns
+       (interface, Ports).
      - case 2, v04
    * - R3
      - An SA init acknowledged just before a core reset: the core took it

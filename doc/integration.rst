@@ -51,9 +51,12 @@ What changes at the ports
   again after the reset, so ENABLE stays 0 after a core reset until software
   writes it. In 2.2 such a write could be performed again when ``reg_req`` was
   held after ``reg_ack``.
-* With both resets applied together (``reg_rst_n`` falling before the core
-  reset ends, ``reg_clk`` at 9.6 ns or less) no access whose ``reg_ack`` had
-  not risen is in effect afterwards.
+* ``reg_clk`` may run at periods from 5.0 ns to 9.6 ns (in 2.2 at any
+  period of 5.0 ns or more), because the hold-off is counted in ``core_clk``
+  cycles. Within that range an access whose ``reg_ack`` rose is never performed
+  again, and with both resets applied together (``reg_rst_n`` falling before
+  the core reset ends) no access whose ``reg_ack`` had not risen is in effect
+  afterwards.
 * Nothing else changes: dispositions, counts, the register map but for the
   ID, and timing budgets are 2.2's.
 

@@ -75,7 +75,7 @@ scan_in        16    in     shift     south 2.0 ns in shift
 scan_out       16    out    shift     south 2.0 ns in shift
 ============== ===== ====== ========= ===== ==========================================
 
-``reg_clk`` may run at any period of 5.0 ns or more, and the bounds in
+``reg_clk`` may run at any period from 5.0 ns to 9.6 ns, and the bounds in
 ``reg_clk`` cycles hold for each.
 
 In the scan shift mode both clock ports run at 100 MHz and every port has a
@@ -513,12 +513,11 @@ Both resets together
 --------------------
 
 Both domains are cleared as above. If ``reg_rst_n`` falls before the core
-reset ends, and ``reg_clk`` runs at a period of 9.6 ns or less, no access
-whose ``reg_ack`` had not risen is in effect after both resets. It was either
-not performed, or performed before the core reset took effect and cleared by
-it, because the register reset lowers the port's request level before the core
-takes requests again. A register reset that begins later meets the port as a
-register reset alone, after the core reset.
+reset ends, no access whose ``reg_ack`` had not risen is in effect after both
+resets. It was either not performed, or performed before the core reset took
+effect and cleared by it, because the register reset lowers the port's request
+level before the core takes requests again. A register reset that begins
+later meets the port as a register reset alone, after the core reset.
 
 Where requests meet
 ===================

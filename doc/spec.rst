@@ -657,7 +657,13 @@ at its edge j + 2, three ``reg_clk`` edges after ``reg_rst_n`` fell at most.
 With ``reg_rst_n`` low before the core reset ends, those three edges come
 within the 29 ``core_clk`` cycles before the synchroniser samples the level
 for the core's first possible take, for ``reg_clk`` periods up to 9.6 ns at
-1 GHz and 11.3 ns at 850 MHz. A level that is still high belongs
+1 GHz and 11.3 ns at 850 MHz. The same edges bound the acknowledge of an
+access that the core performed just before its reset: when the port's
+acknowledge synchroniser has sampled the core's acknowledge before the reset
+cleared it, the port raises ``reg_ack`` and lowers that access's level at
+most two edges after the reset ends. Within the interface's range of
+``reg_clk`` periods, 5.0 ns to 9.6 ns, the port has therefore lowered that
+level before the core can take it. A level that is still high belongs
 to an access that the port has not acknowledged, which the core then performs,
 once more if it had performed it before the reset. The port returns to idle
 when it sees both levels low after it has lowered its request level, and a
