@@ -79,3 +79,6 @@ c06,1.1 RTL at 1 GHz and the 2.2 and 2.3 patches,.ci/run on a clean clone of fed
 d05,2.3 RTL patch on the 2.2 layout,DRC draws on the 2.3 layout (default draw of s25 and seeds 2301 2302 2303),,,,,0,,,all clean; 272 of 696 windows (39.1%) and 19 of the 40 windows that the 2.3 nets cross have a verdict
 s25,2.3 RTL patch on the 2.2 layout,sign-off of both grades (one make signoff; release),6.6,0,14.5,none over physical,0,12781.4,60.4,SIGNOFF PASS (31) at 850 MHz (setup +182.6 ps) in one clean make signoff of fedf87d with --release; 1 GHz failed only the record check (pre-check latency 4 against 5); own checks pass
 s26,2.3 RTL patch on the 2.2 layout,sign-off 1 GHz (release) after the record of the pre-check latency was renewed (9d1e7cb),6.6,0,14.5,none over physical,0,12781.4,60.4,SIGNOFF PASS (31) with --release in the clean clone of s25: release 2.3
+c07,1.1 RTL at 1 GHz and the 2.2 and 2.3 patches,.ci/run on a clean clone of 510a6f2,,,,,,,,14 passed and 0 failed with an empty HOME in 1145 s beside the release make s27
+s27,2.3 RTL patch on the 2.2 layout,sign-off of both grades (one make signoff; release) in a clean clone of 510a6f2,6.6,0,14.5,none over physical,0,12781.4,60.4,SIGNOFF PASS (30) at both grades with the lock check not applicable (no locked files beside the clone); 2.1 2.2 2.3 layouts equal to their digests; own checks pass
+s28,2.3 RTL patch on the 2.2 layout,both configurations again (release) in the clone of s27 with the locked files beside it,6.6,0,14.5,none over physical,0,12781.4,60.4,SIGNOFF PASS (31) at 850 MHz and at 1 GHz with the lock check; figures equal to s25 and s26
